@@ -1,0 +1,173 @@
+Navarrete-PSR design review
+===========================
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across the levels,
+the clock and power plans, and the design's own hazards. Only faults that
+could be shown with a failing case were kept. R1 to R11 come from that review
+and were fixed in the plan, which is now *Navarrete-PSR specification*. RA-1
+to RA-4 come from a second review of the plan once the interface
+specification was written, and each is fixed in *Navarrete-PSR interface*.
+Any later change to the architecture is reviewed the same way and adds its
+rows here.
+
+Bench cases R1 to R7 and RA-1 to RA-4 carry their row's name and print it when
+they run. None of the covering tests or runs exists yet. Each is marked
+planned, and no result is claimed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The pipeline had registers at edges 0 to 11, twelve stages, so a lookup
+       in cycle *n* left in cycle *n* + 12. The revision B fallback register
+       would then have made *n* + 13, over the 12-cycle bound.
+     - serious
+     - The SID bank samples the index add and arbitration directly, which
+       removes one register. Latency is *n* + 11 and the twelfth cycle is in
+       reserve.
+     - Bench case R1, an assertion in every run that each result leaves
+       exactly 11 cycles after its lookup (planned).
+   * - R2
+     - Entry 5 holds 16,000 to 16,999 with start 0, and label 16,500 hits it in
+       the compare. A write moves the entry to base 20,000 with start 200
+       before the select, which computes 16,500 - 20,000 + 200 and gives
+       index 796 in 10 bits, with no flag.
+     - serious
+     - A lookup whose compare saw the old entry and whose select sees the new
+       one returns busy. The cycle in which it applies was corrected by RA-1.
+     - Bench case R2, a range write in each cycle around a hitting lookup
+       (planned).
+   * - R3
+     - The macros have no bit mask. Writing SID index 37 alone, with the other
+       half of its word at 0, overwrote index 36 with an all-zero entry, a
+       correct codeword with its valid bit clear, in all four lanes.
+     - serious
+     - Every table write is a whole word (two SID entries or four member
+       slots), and the interface says so.
+     - Bench case R3, one word written and both halves and all four slots
+       read back, with lookups on the neighboring entry (planned).
+   * - R4
+     - The lane's 2-bit action had no explicit-null code. The top could not
+       form IPv4 explicit null (label 0) or tell it from IPv6 explicit null
+       (label 2).
+     - serious
+     - Four action codes: swap, pop, IPv4 explicit null and IPv6 explicit
+       null.
+     - Bench case R4, one lookup for each action code (planned).
+   * - R5
+     - Sums at the table limits wrapped silently. A range of 16,000 to 16,999
+       with start 100 gave label 16,950 the index 1,050, read as 26. A member
+       base of 4,090 with 64 slots reached slot 4,153, read as 57. A block
+       base of 1,048,000 plus index 576 gave label 0.
+     - minor
+     - Each carry is flagged at lookup (no range match, member invalid,
+       outside the block), and the interface states the configuration rule.
+     - Bench case R5, lookups at each limit (planned).
+   * - R6
+     - With a 16-entry FIFO at write pointer 13 and read pointer 11,
+       ``cfg_rst_n`` alone cleared only the write side, and the core side read
+       the five stale beats as a new command. ``core_rst_n`` alone left
+       ``cfg_in_ready`` high during the reset.
+     - serious
+     - Either reset empties both FIFOs, synchronized into both domains, and
+       ``cfg_in_ready`` and ``cfg_out_valid`` stay low until both domains have
+       left reset. The interface gives the minimum reset length in both
+       clocks.
+     - Bench case R6, each reset alone at its minimum length in each cycle of
+       a FIFO transfer, then the first access after it (planned).
+   * - R7
+     - With every write waiting 16 cycles at full lookup rate, a core reset
+       after the second neighbor table was written left tables 0 and 1 new and
+       2 and 3 old, and the host could not see it.
+     - serious
+     - The host must reload every table after a core reset. The range valid
+       bits clear, and no lookup resolves until then.
+     - Bench case R7, a core reset in mid-broadcast, with every lookup
+       returning no range match until the reload (planned).
+   * - R8
+     - The strip averages 2 W/mm2, but the lanes carry about 275 mW in
+       0.088 mm2, or 3.1 W/mm2. With one feed point per bump and bumps 50 um
+       apart, the top's drop was estimated at about 5.3% against 3%.
+     - serious
+     - Each rail's bumps are about 35 um apart over the lanes, each bump is fed
+       across its pad, and the 3% is shared as 2.2% in the top and 0.8% in
+       the lane.
+     - The ir check at both levels in the first full sign-off run (planned).
+   * - R9
+     - Four 2:1 lanes at 52% make a strip 893 um wide. At 6:1 its band is
+       35 um high, less than the 42 um neighbor SRAM.
+     - minor
+     - Lanes of 2.2:1 (221 x 100 um core), a 46 um band and a strip of about
+       930 x 156 um, with the reason in *Navarrete-PSR specification*,
+       section Floorplan.
+     - The project's floorplan check of aspect ratio, utilization and
+       channels (planned).
+   * - R10
+     - The top had no rows above the lanes for its lookup port buffers. The
+       buffers for lanes 1 and 2 would have stood in the channels, up to
+       112 um from their ports.
+     - minor
+     - A 5 um strip of rows above the lanes.
+     - The placed top's port buffer locations and the lookup input timing in
+       the first full run (planned).
+   * - R11
+     - The reserved east band had no clock leaf. A revision B register for
+       pipe 2 would have needed a new clock cell, which the frozen tree does
+       not allow.
+     - minor
+     - Pipe 3's result registers stand at the east end of the band. Pipe 2's
+       longest result net is estimated at about 330 ps of the 443 ps left at
+       472 ps, so no register is planned.
+     - The revision B ECO run and its timing report (planned).
+   * - RA-1
+     - Entry 0 holds 16,000 to 16,999 with start 0. A write in cycle *t* moves
+       it to 15,000 to 15,999, and its flops change at the end of *t*.
+       Lookup A (label 16,005) compares in *t* against the old entry and
+       selects in *t* + 1 against the new base, which gives index 1,005. That
+       is a legal index, and A was forwarded as another prefix with no flag.
+       The plan flagged instead the lookup in select during *t*, which had
+       read the old entry in both stages.
+     - serious
+     - The written-entry mask is registered with the write. The lookup in
+       select in the next cycle whose hit vector holds the entry returns busy.
+     - Bench case RA-1, a write in each cycle around a hitting lookup
+       (planned).
+   * - RA-2
+     - After ``core_rst_n`` alone, the rest of a cut configuration packet was
+       decoded as a new packet. A data beat read as a range-write header would
+       plant a valid range entry in all four lanes. A read-back packet cut
+       before its last beat left the host waiting.
+     - serious
+     - The ``cfg_clk`` side keeps an in-packet bit for each direction, cleared
+       only by ``cfg_rst_n``. After a core reset the input beats through
+       ``last`` are discarded, and a cut read-back packet is closed by the
+       error beat ``0xF000_0000_0000_0000`` with ``last``.
+     - Bench case RA-2 (planned).
+   * - RA-3
+     - ``cfg_rst_n`` alone could cut a broadcast after lane 0's copy was
+       written. The four copies then differed, and no reload was required
+       after that reset.
+     - serious
+     - The broadcast stages, the lanes and the done tracking are reset only by
+       ``core_rst_n``. A started word finishes in every copy, and the engine
+       takes no new beat until all copies have answered.
+     - Bench case RA-3 (planned).
+   * - RA-4
+     - ``cfg_in`` accepted beats while the engine behind it was already in
+       reset. The core-side synchronizer acts within 1.9 ns, the ``cfg_clk``
+       side only after its second edge at 4 ns, so two beats were accepted and
+       discarded.
+     - serious
+     - Each domain stops first and resets later. The core side enters reset
+       eight ``core_clk`` cycles after its synchronizer (at least 9.4 ns),
+       after ``cfg_in_ready`` is low (at most 6 ns). The minimum reset length
+       of 32 ns (16 ``cfg_clk`` and 34 ``core_clk`` cycles) includes this
+       delay.
+     - Bench case RA-4 (planned).
