@@ -11,8 +11,9 @@ every field.
 Top ports
 ---------
 
-All lookup, result and scan ports are sampled or driven on the rising edge of
-``core_clk``; the configuration ports are on the rising edge of ``cfg_clk``.
+The lookup, result and scan ports are sampled or driven on the rising edge of
+``core_clk``, except scan chain 18, which is on ``cfg_clk``. The configuration
+ports are on the rising edge of ``cfg_clk``.
 ``k`` is the pipe number, 0 to 3.
 
 .. list-table::
@@ -279,7 +280,7 @@ Result flags
      - lane or top
 
 The checks are made in this order, and the first that fails sets its flag and
-ends the lookup: range match, range write race (busy), SID bank taken by
+ends the lookup: range write race (busy), range match, SID bank taken by
 configuration (busy), ECC uncorrectable, SID valid bit, slot above 4,095,
 member bank taken (busy), member valid bit and parity, neighbor table taken
 (busy), neighbor valid bit, block check. So at most one of the bits 0, 1, 3, 4,
@@ -479,7 +480,9 @@ Header beat:
      - operation: 1 write, 2 raw write, 3 read
 
 Writes. Each data beat after the header is one whole word, written to the
-first address and on upwards (the address wraps within the table). Every word
+first address and on upwards. Addresses are taken modulo the table's address
+space: 64 for the range table, 2,048 for the SID table, 1,024 for the member
+table and 256 for the neighbor table; the status table ignores the address. Every word
 is written to all four copies: the four lanes' copies for range, SID, member
 and status, and the four neighbor tables for the neighbor table. Writes are
 whole words because the SRAMs have no bit mask, so a SID write always carries
@@ -495,7 +498,8 @@ an even and odd entry pair and a member write four slots.
   four lanes.
 
 Reads. A read packet is its header alone, with ``cfg_in_last`` high. It reads
-``count + 1`` words, from the first address upwards, of the named lane's copy
+one more word than its header's *words to read, minus one* field, from the
+first address upwards (modulo the address space, as for writes), of the named lane's copy
 (or the neighbor table beside that lane). The answer on ``cfg_out`` is a
 read-back packet: the request's header with the operation field set to 8, then
 one beat for each word, with ``cfg_out_last`` on the final beat. A SID word is
@@ -521,9 +525,10 @@ Where requests meet
 Lookup and configuration on one bank
    The SID, member and neighbor SRAMs are single-port. A configuration access
    to a bank (read or write) takes a cycle only when no lookup needs that bank
-   in that cycle. A lookup needs its SID bank only when it has a range match,
-   its member bank only when its SID entry is valid and correct and its slot
-   is at most 4,095, and its neighbor table only when its member slot is good.
+   in that cycle. A lookup needs its SID bank only when it has a range match and
+   is not flagged by the range write race, its member bank only when its SID
+   entry is valid and not uncorrectable (a corrected entry goes on) and its
+   slot is at most 4,095, and its neighbor table only when its member slot is good.
    A configuration access that has waited 16 cycles takes the bank in the next
    cycle regardless, and the one lookup that needed that bank in that cycle
    returns with the busy flag. Counting starts in the cycle in which the lane
@@ -543,7 +548,7 @@ Range write between compare and select
    busy flag. A lookup whose compare and select both saw the old entry, or
    both the new one, is resolved normally. A lookup that did not hit the
    written entry is resolved normally from its hit vector, which may name an
-   older entry that the write has since made lower priority.
+   entry other than the written one.
 Read against write
    Configuration commands are taken one at a time, so a read never meets a
    write in the same copy. A read of a SID word that a lookup is reading in
@@ -620,11 +625,14 @@ clock:
   offered in the first cycle in which ``cfg_in_ready`` is high is accepted and
   processed.
 
-Minimum length. Each reset must be held low for at least 32 ns: 16 ``cfg_clk``
-cycles and 34 ``core_clk`` cycles, with both clocks running. That covers the
+Minimum length. Each reset must be held low for at least 16 ``cfg_clk``
+cycles and at least 34 ``core_clk`` cycles (about 32 ns), with both clocks
+running. That covers the
 synchronizers, the core-side delay and the FIFO handshake in both clocks. A
 shorter pulse is not supported.
 
 After a core reset the host must wait until ``cfg_in_ready`` is high, then
 reload every table: range entries, SID table, member table and neighbor
-tables.
+tables. A read whose read-back packet had not started when a core reset cut it
+gets no answer. A ``cfg_rst_n`` is taken to reset the host's side as well: the
+host drops any beat it was offering and starts again with a header.
