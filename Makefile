@@ -1,0 +1,104 @@
+# Navarrete-PSR implementation flow
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE all help
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+BUILD := build
+
+# Cells the flow must not pick
+# The platform sets this list itself and overwrites any value from a design
+# configuration, so we pass the whole list on the ORFS command line. DFFHQx4
+# is added because it has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+all: psr_lane-place
+
+help:
+	@echo "make all                  every level through placement"
+	@echo "make psr_lane-synth       synthesis of the lane (1_synth.odb)"
+	@echo "make psr_lane-floorplan   outline, macros, pins, scan flops, taps and grid (2_floorplan.odb)"
+	@echo "make psr_lane-place       placement, scan chains and the placed timing report (3_place.odb)"
+	@echo "make psr_lane-image       picture of the placed lane"
+	@echo "make ci                   the lane through placement, with every flow check"
+	@echo "make clean-psr_lane       remove the lane's build folder"
+	@echo "FLOW_VARIANT=NAME keeps a trial apart; any VAR=VALUE on the command line reaches ORFS and its stamps."
+
+# orfs LEVEL, TARGETS: ORFS on one level, from the checkout's root
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" $(2)
+
+# A stage runs again when the content of its inputs or of the command-line
+# settings (the thread count aside) changes. Each stamp holds a hash and is
+# rewritten only then, so make's date comparison follows content. A stamp
+# also hashes the stamp of the stage before it.
+stamp = scripts/stamp.sh $(1) "$(filter-out NUM_CORES=%,$(MAKEOVERRIDES)) $(DONT_USE_CELLS)" $(2)
+
+# check_constraints LEVEL, STAGE: the SDC of every mode against a stage's database
+modes = func shift
+check_constraints = $(foreach mode,$(modes),$(call orfs,$(1),run RUN_SCRIPT=flow/lib/check_constraints.tcl \
+  RUN_LOG_NAME_STEM=$(2)_constraints_$(mode) CHECK_DATABASE=$(2).odb CHECK_MODE=$(mode)) &&) true
+
+# level LEVEL: synthesis, floorplan and placement of one level
+# The level's Makefile fragment may set LEVEL_synth_inputs,
+# LEVEL_floorplan_inputs and LEVEL_place_inputs before calling it.
+define level
+$(1)_results := $(BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
+$(1)_reports := $(BUILD)/$(1)/reports/asap7/$(1)/$(FLOW_VARIANT)
+$(1)_stamps := $(BUILD)/$(1)/stamps/$(FLOW_VARIANT)
+$(1)_lib := $(filter-out flow/lib/check_% flow/lib/report_% flow/lib/save_%,$(wildcard flow/lib/*.tcl))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-image clean-$(1)
+$(1)-synth: $$($(1)_results)/1_synth.odb
+$(1)-floorplan: $$($(1)_results)/2_floorplan.odb
+$(1)-place: $$($(1)_results)/3_place.odb $$($(1)_reports)/3_placed.rpt
+
+$$($(1)_stamps)/synth: FORCE
+	@$$(call stamp,$$@,flow/$(1)/config.mk $$($(1)_synth_inputs))
+
+$$($(1)_stamps)/floorplan: $$($(1)_stamps)/synth FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_lib) $$($(1)_floorplan_inputs))
+
+$$($(1)_stamps)/place: $$($(1)_stamps)/floorplan FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_lib) $$($(1)_place_inputs))
+
+$$($(1)_results)/1_synth.odb: $$($(1)_stamps)/synth
+	$$(call orfs,$(1),clean_synth synth)
+	$$(call check_constraints,$(1),1_synth)
+
+$$($(1)_results)/2_floorplan.odb: $$($(1)_stamps)/floorplan $$($(1)_results)/1_synth.odb
+	$$(call orfs,$(1),do-floorplan)
+
+$$($(1)_results)/3_place.odb: $$($(1)_stamps)/place $$($(1)_results)/2_floorplan.odb
+	$$(call orfs,$(1),do-place)
+	$$(call check_constraints,$(1),3_place)
+
+$$($(1)_reports)/3_placed.rpt: $$($(1)_results)/3_place.odb flow/lib/report_placed.tcl
+	$$(call orfs,$(1),run RUN_SCRIPT=flow/lib/report_placed.tcl RUN_LOG_NAME_STEM=3_placed_report)
+
+$(1)-image: $$($(1)_results)/3_place.odb
+	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1),run RUN_SCRIPT=flow/lib/save_image.tcl \
+	  RUN_LOG_NAME_STEM=3_placed_image IMAGE_FILE=runs/$(1)_placed.png)
+
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+endef
+
+# Lane
+psr_lane_synth_inputs = $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv constraints/psr_lane.*))
+psr_lane_floorplan_inputs = flow/psr_lane/floorplan.mk $(sort $(wildcard flow/psr_lane/floorplan_*.tcl))
+psr_lane_place_inputs = flow/psr_lane/place.mk $(sort $(wildcard flow/psr_lane/place_*.tcl))
+$(eval $(call level,psr_lane))
+
+# CI runs the lane through placement
+.PHONY: ci
+ci: psr_lane-place
+
+# Top
+include flow/psr_top/rules.mk

@@ -1,0 +1,3 @@
+# psr_lane macro check
+source flow/lib/macros.tcl
+check_macros 2.16

@@ -1,0 +1,3 @@
+# psr_lane supply check
+source flow/lib/power.tcl
+check_supplies {VDD VSS} floorplan
