@@ -5,7 +5,7 @@
 // pipeline and carries its flag to the end. Configuration commands share the
 // SRAM banks with lookups through the agent.
 module psr_lane #(
-  parameter int RANGE_ENTRIES = 32
+  parameter int RANGE_ENTRIES = 48
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
