@@ -1,0 +1,475 @@
+# Floorplan and scan targets of a placed level
+#
+# openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl, with
+#   LEVEL     psr_lane or psr_top
+#   DATABASE  the placed database
+#   FAULT     optional: a deliberate fault planted in memory before the checks,
+#             so that each check can be seen to fail (see tests/floorplan_faults.sh)
+# Prints one line per check and ends with FLOORPLAN PASS or FLOORPLAN FAIL.
+
+set level $::env(LEVEL)
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set failures 0
+
+proc result { name ok detail } {
+  global failures
+  if { $ok } {
+    puts "pass $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc um { value } {
+  return [ord::dbu_to_microns $value]
+}
+
+# A setting of the level's flow configuration (config.mk and its fragments)
+proc config_value { level name } {
+  set text ""
+  foreach file [lsort [glob flow/$level/*.mk]] {
+    set handle [open $file]
+    append text [read $handle] "\n"
+    close $handle
+  }
+  if { ![regexp -line "^export $name\\s*\\??=\\s*(\\S+)" $text -> value] } {
+    error "config_value: $name not set in flow/$level"
+  }
+  return $value
+}
+
+proc limits_value { file key } {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if { ![regexp -line "^$key\\s*=\\s*\"(\\S+)\"" $text -> value] } {
+    error "limits_value: $key not set in $file"
+  }
+  return $value
+}
+
+# Targets of each level
+#   utilization and aspect ratio of the core, routing layer, pin edges by
+#   port pattern, macro masters and counts, scan chains and their clocks
+set targets(psr_lane) {
+  utilization {45 60}
+  aspect {2.0 2.4}
+  halo 1.0
+  macros {fakeram_256x64 12}
+  pins {
+    lookup_* north
+    member_* south
+    cfg_req_* south
+    cfg_rsp_* south
+    core_clk south
+    core_rst_n south
+    scan_* south
+  }
+  chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk}
+}
+set targets(psr_top) {
+  utilization {20 80}
+  aspect {5.5 6.5}
+  halo 1.0
+  macros {psr_lane 4 fakeram7_256x32 4}
+  pins {
+    lookup0_* north
+    lookup1_* north
+    lookup2_* north
+    lookup3_* north
+    result0_* south
+    result1_* south
+    result2_* south
+    result3_* south
+    cfg_* west
+    core_clk south
+    core_rst_n south
+    scan_* south
+  }
+  chains {16 core_clk 17 core_clk 18 cfg_clk}
+}
+array set target $targets($level)
+
+# Deliberate faults, planted in memory only
+set fault [expr { [info exists ::env(FAULT)] ? $::env(FAULT) : "" }]
+proc first_macro { } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      return $inst
+    }
+  }
+}
+switch $fault {
+  "" { }
+  pin_edge {
+    # Move the first lookup pin to the south edge
+    foreach bterm [$block getBTerms] {
+      if { [string match lookup* [$bterm getName]] } {
+        break
+      }
+    }
+    set pin [lindex [$bterm getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set height [expr { [$box yMax] - [$box yMin] }]
+    set die [$block getDieArea]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $pin $layer $x0 [$die yMin] $x1 [expr { [$die yMin] + $height }]
+  }
+  orientation {
+    # A fixed instance can't be turned, so free it and fix it again
+    set inst [first_macro]
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [expr { [$inst getOrient] eq "R0" ? "MY" : "R0" }]
+    $inst setPlacementStatus $status
+  }
+  halo {
+    set inst [first_macro]
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      if { ![[$other getMaster] isBlock] && ![string match TAPCELL* [[$other getMaster] getName]] } {
+        $other setPlacementStatus PLACED
+        $other setLocation [$box xMax] [$box yMin]
+        break
+      }
+    }
+  }
+  chain {
+    foreach inst [$block getInsts] {
+      if { [string match SDFH* [[$inst getMaster] getName]] } {
+        [$inst findITerm SI] disconnect
+        break
+      }
+    }
+  }
+  layer {
+    set ::env(FLOW_CONFIG_OVERRIDE) M9
+  }
+  default { error "check_floorplan: no fault $fault" }
+}
+if { $fault ne "" } {
+  puts "planted fault: $fault"
+}
+
+# Utilization and aspect ratio
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set core_area [expr { $core_width * $core_height }]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]] } {
+    continue
+  }
+  set used [expr { $used + [um [$master getWidth]] * [um [$master getHeight]] }]
+}
+set utilization [expr { 100.0 * $used / $core_area }]
+lassign $target(utilization) low high
+result utilization [expr { $utilization >= $low && $utilization <= $high }] \
+  [format "%.1f%% of %.0f um2 (target %s to %s%%)" $utilization $core_area $low $high]
+
+set aspect [expr { $core_width / $core_height }]
+lassign $target(aspect) low high
+result aspect_ratio [expr { $aspect >= $low && $aspect <= $high }] \
+  [format "core %.2f x %.2f um, %.2f:1 (target %s to %s)" $core_width $core_height $aspect $low $high]
+
+# Routing layers of the flow against the specification's
+set max_layer [config_value $level MAX_ROUTING_LAYER]
+if { [info exists ::env(FLOW_CONFIG_OVERRIDE)] } {
+  set max_layer $::env(FLOW_CONFIG_OVERRIDE)
+}
+set limit_layer [limits_value signoff/$level.limits.toml top_layer]
+result routing_layer [expr { $max_layer eq $limit_layer }] \
+  "flow routes signals up to $max_layer, the specification allows $limit_layer"
+
+# Pin edges
+set die [$block getDieArea]
+set wrong {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$bterm getName]
+  set expected ""
+  foreach {pattern edge} $target(pins) {
+    if { [string match $pattern $name] } {
+      set expected $edge
+      break
+    }
+  }
+  if { $expected eq "" } {
+    lappend wrong "$name has no planned edge"
+    continue
+  }
+  set pins [$bterm getBPins]
+  if { ![llength $pins] } {
+    lappend wrong "$name is not placed"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set edges {}
+  if { [$box yMax] >= [$die yMax] } { lappend edges north }
+  if { [$box yMin] <= [$die yMin] } { lappend edges south }
+  if { [$box xMin] <= [$die xMin] } { lappend edges west }
+  if { [$box xMax] >= [$die xMax] } { lappend edges east }
+  if { $expected ni $edges } {
+    lappend wrong "$name on [expr { [llength $edges] ? $edges : {no edge} }], planned $expected"
+  }
+  incr counted
+}
+result pin_edges [expr { ![llength $wrong] }] \
+  [expr { [llength $wrong] ? [join [lrange $wrong 0 9] {; }] : "$counted signal pins on their planned edges" }]
+
+# Macros: count, orientation facing the logic, flush with a core edge
+set center [expr { ([$core xMin] + [$core xMax]) / 2 }]
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+set problems {}
+foreach {master count} $target(macros) {
+  set found [llength [lsearch -all [lmap inst $macros { [$inst getMaster] getName }] $master]]
+  if { $found != $count } {
+    lappend problems "$found $master, planned $count"
+  }
+}
+foreach inst $macros {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if { [string match fakeram* $master] } {
+    # Pins are on the west edge of the view: west-side macros are mirrored
+    if { $level eq "psr_lane" } {
+      set west [expr { ([$box xMin] + [$box xMax]) / 2 < $center }]
+      set planned [expr { $west ? "MY" : "R0" }]
+      if { $orient ne $planned } {
+        lappend problems "[$inst getName] is $orient, planned $planned"
+      }
+      if { [$box yMin] != [$core yMin] && [$box yMax] != [$core yMax] } {
+        lappend problems "[$inst getName] is not flush with the north or south core edge"
+      }
+    } elseif { [$box yMin] != [$core yMin] } {
+      lappend problems "[$inst getName] is not flush with the south core edge"
+    }
+  } elseif { $orient ne "R0" } {
+    lappend problems "[$inst getName] is $orient, planned R0 (unmirrored)"
+  }
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+    lappend problems "[$inst getName] is [$inst getPlacementStatus], not fixed"
+  }
+}
+result macros [expr { ![llength $problems] }] \
+  [expr { [llength $problems] ? [join $problems {; }] : "[llength $macros] macros placed as planned" }]
+
+# Keep-outs: no standard cell within the halo of a macro
+set halo [ord::microns_to_dbu $target(halo)]
+set intruders {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $halo }]
+  set y0 [expr { [$box yMin] - $halo }]
+  set x1 [expr { [$box xMax] + $halo }]
+  set y1 [expr { [$box yMax] + $halo }]
+  foreach cell [$block getInsts] {
+    set master [$cell getMaster]
+    if { [$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]] } {
+      continue
+    }
+    set other [$cell getBBox]
+    if { [$other xMin] < $x1 && [$other xMax] > $x0 && [$other yMin] < $y1 && [$other yMax] > $y0 } {
+      lappend intruders "[$cell getName] within $target(halo) um of [$inst getName]"
+    }
+  }
+}
+result keep_outs [expr { ![llength $intruders] }] \
+  [expr { [llength $intruders] ? "[llength $intruders] cells, e.g. [lindex $intruders 0]" : "no cell within $target(halo) um of a macro" }]
+
+# Lane channels: lanes in a row with plain channels of at most 12 um
+if { $level eq "psr_top" } {
+  set lanes {}
+  foreach inst $macros {
+    if { [[$inst getMaster] getName] eq "psr_lane" } {
+      lappend lanes [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set lanes [lsort -integer -index 0 $lanes]
+  set channels {}
+  set row_ok 1
+  for { set index 1 } { $index < [llength $lanes] } { incr index } {
+    set west [[lindex $lanes [expr { $index - 1 }] 1] getBBox]
+    set east [[lindex $lanes $index 1] getBBox]
+    lappend channels [format %.2f [um [expr { [$east xMin] - [$west xMax] }]]]
+    if { [$east yMin] != [$west yMin] } {
+      set row_ok 0
+    }
+  }
+  set widest [tcl::mathfunc::max {*}$channels]
+  result lane_channels [expr { $row_ok && $widest <= 12.0 }] \
+    "channels $channels um (at most 12), lanes [expr { $row_ok ? {in one row} : {not in one row} }]"
+}
+
+# Scan: every flop is a scan flop, on exactly one chain, in one clock domain
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock port that a clock pin's net comes from, through buffers,
+# inverters and clock gates
+proc clock_root { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if { $driver eq "" } {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      set input [$inst findITerm CLK]
+    }
+    if { $input == "NULL" } {
+      return "[$inst getName]"
+    }
+    set net [$input getNet]
+  }
+  return "too deep"
+}
+
+proc is_pass_through { inst } {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+# Follow a chain from a net: through buffers and inverters to the next SI pin,
+# or to an output port or a block's scan input
+proc chain_next { net } {
+  set frontier [list $net]
+  for { set depth 0 } { $depth < 8 && [llength $frontier] } { incr depth } {
+    set next {}
+    foreach current $frontier {
+      foreach bterm [$current getBTerms] {
+        if { [$bterm getIoType] eq "OUTPUT" } {
+          return [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if { $pin eq "SI" } {
+          return [list flop $inst]
+        }
+        if { [[$inst getMaster] isBlock] && [string match scan_in* $pin] } {
+          return [list block $iterm]
+        }
+        if { [is_pass_through $inst] } {
+          set output [driver_out $inst]
+          if { $output ne "" } {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return {}
+}
+
+proc driver_out { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if { [regexp {^(DFF|DHL|DLL)} $name] } {
+    lappend plain [$inst getName]
+  } elseif { [string match SDF* $name] } {
+    lappend scan_flops $inst
+  }
+}
+result scan_flops [expr { ![llength $plain] && [llength $scan_flops] }] \
+  [expr { [llength $plain] ? "[llength $plain] flops are not scan flops, e.g. [lindex $plain 0]" : "[llength $scan_flops] scan flops, no plain flop" }]
+
+set on_chain [dict create]
+set chain_problems {}
+set lengths {}
+foreach {chain clock} $target(chains) {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+    lappend chain_problems "chain $chain has no scan_in port"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set clocks {}
+  set end ""
+  while 1 {
+    set step [chain_next $net]
+    if { ![llength $step] } {
+      set end "a net that reaches no scan flop or port"
+      break
+    }
+    lassign $step kind what
+    if { $kind eq "port" } {
+      set end $what
+      break
+    }
+    if { $kind eq "block" } {
+      set end "[[$what getInst] getName]/[[$what getMTerm] getName]"
+      break
+    }
+    if { [dict exists $on_chain [$what getName]] } {
+      set end "a loop at [$what getName]"
+      break
+    }
+    dict set on_chain [$what getName] $chain
+    incr length
+    dict set clocks [clock_root [[$what findITerm CLK] getNet]] 1
+    set net [[$what findITerm QN] getNet]
+  }
+  if { $end ne "scan_out\[$chain\]" } {
+    lappend chain_problems "chain $chain ends at $end after $length flops"
+  }
+  if { [dict keys $clocks] ne [list $clock] } {
+    lappend chain_problems "chain $chain clocks [dict keys $clocks], planned $clock"
+  }
+  lappend lengths $length
+}
+set missing [expr { [llength $scan_flops] - [dict size $on_chain] }]
+if { $missing } {
+  lappend chain_problems "$missing scan flops on no chain"
+}
+result scan_chains [expr { ![llength $chain_problems] }] \
+  [expr { [llength $chain_problems] ? [join $chain_problems {; }] : "chains of $lengths flops, each in its clock domain" }]
+
+if { $failures } {
+  puts "FLOORPLAN FAIL ($failures checks failed)"
+  exit 1
+}
+puts "FLOORPLAN PASS"
