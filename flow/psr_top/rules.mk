@@ -1,0 +1,32 @@
+# psr_top make rules, included by the root Makefile
+
+# Lane views
+# The top reads the lane as a hardened block. Until the lane's run writes its
+# own views, we write an abstract and a timing view a corner from its placed
+# database, so every top figure that rests on them is an estimate.
+LANE_VARIANT ?= base
+psr_top_lane_database := $(BUILD)/psr_lane/results/asap7/psr_lane/$(LANE_VARIANT)/3_place.odb
+export LANE_VIEWS := $(BUILD)/psr_top/lane_views/$(LANE_VARIANT)
+psr_top_lane_views := $(LANE_VIEWS)/psr_lane.lef $(LANE_VIEWS)/psr_lane_slow.lib $(LANE_VIEWS)/psr_lane_fast.lib
+
+lane_views = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/psr_lane/config.mk WORK_HOME=$(BUILD)/psr_top/lane_views \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(LANE_VARIANT) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=flow/psr_top/lane_views.tcl \
+  LANE_DATABASE=$(psr_top_lane_database) VIEWS_DIR=$(LANE_VIEWS) \
+  VIEW_CORNER=$(1) RUN_LOG_NAME_STEM=lane_views_$(1)
+
+$(psr_top_lane_views) &: $(psr_top_lane_database) flow/psr_top/lane_views.tcl constraints/psr_lane.func.sdc
+	$(call lane_views,slow)
+	$(call lane_views,fast)
+
+.PHONY: psr_top-lane-views
+psr_top-lane-views: $(psr_top_lane_views)
+
+# Stages
+psr_top_synth_inputs = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv constraints/psr_top.*)) \
+  $(psr_top_lane_views)
+psr_top_floorplan_inputs = flow/psr_top/floorplan.mk $(sort $(wildcard flow/psr_top/floorplan_*.tcl))
+psr_top_place_inputs = flow/psr_top/place.mk $(sort $(wildcard flow/psr_top/place_*.tcl))
+$(eval $(call level,psr_top))
+$(psr_top_stamps)/synth: $(psr_top_lane_views)
