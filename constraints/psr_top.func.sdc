@@ -26,9 +26,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
 # Drivers and loads
-set data_inputs [get_ports {lookup* cfg_in_valid cfg_in_data* cfg_in_last cfg_out_ready}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_rst_n cfg_rst_n scan_en scan_in*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets, counted from the mean clock arrival at our registers

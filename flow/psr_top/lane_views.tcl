@@ -2,7 +2,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set corner $::env(VIEW_CORNER)
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+if {$corner eq "typical"} {
+  set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+  set libs $::env([string toupper $corner]_LIB_FILES)
+}
+foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(LANE_DATABASE)

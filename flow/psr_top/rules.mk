@@ -7,7 +7,8 @@
 LANE_VARIANT ?= base
 psr_top_lane_database := $(BUILD)/psr_lane/results/asap7/psr_lane/$(LANE_VARIANT)/3_place.odb
 export LANE_VIEWS := $(BUILD)/psr_top/lane_views/$(LANE_VARIANT)
-psr_top_lane_views := $(LANE_VIEWS)/psr_lane.lef $(LANE_VIEWS)/psr_lane_slow.lib $(LANE_VIEWS)/psr_lane_fast.lib
+psr_top_lane_views := $(LANE_VIEWS)/psr_lane.lef \
+  $(foreach corner,slow typical fast,$(LANE_VIEWS)/psr_lane_$(corner).lib)
 
 lane_views = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/psr_lane/config.mk WORK_HOME=$(BUILD)/psr_top/lane_views \
@@ -18,6 +19,7 @@ lane_views = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 $(psr_top_lane_views) &: $(psr_top_lane_database) flow/psr_top/lane_views.tcl constraints/psr_lane.func.sdc
 	$(call lane_views,slow)
+	$(call lane_views,typical)
 	$(call lane_views,fast)
 
 .PHONY: psr_top-lane-views
