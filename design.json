@@ -18,7 +18,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2 +operations=200",
       "+test=busy",
-      "+test=ecc",
+      "+test=ecc +saturate=65600",
       "+test=extremes",
       "+test=race",
       "+test=reset_traffic +seed=3",

@@ -42,6 +42,11 @@
       if (planned[pipe].size() > 0) begin
         sent = planned[pipe].pop_front();
         sent.edge_number = edge_number;
+      end else if (pipe_pool[pipe].size() > 0 && chance(lookup_percent[pipe])) begin
+        sent.valid = 1;
+        sent.label = pipe_pool[pipe][random_below(pipe_pool[pipe].size())];
+        sent.hash = 16'(random_word());
+        sent.tag = 8'(random_word());
       end else if (label_pool.size() > 0 && chance(lookup_percent[pipe])) begin
         sent.valid = 1;
         sent.label = label_pool[random_below(label_pool.size())];
@@ -129,10 +134,16 @@
       if (sent_edge >= 1 && history[pipe][sent_edge % HISTORY].edge_number == sent_edge)
         sent = history[pipe][sent_edge % HISTORY];
       expected = sent.valid && !dropped(sent_edge);
+      foreach (first_edges[i]) begin
+        if (sent_edge == first_edges[i] - 1 && sent.valid && !seen.valid)
+          tenth_dropped++;
+        if (sent_edge == first_edges[i] && sent.valid && seen.valid)
+          eleventh_resolved++;
+      end
       if (!expected) begin
         assert (!seen.valid)
           else report($sformatf("R1 pipe %0d: result with no lookup 11 cycles before (lookup at edge %0d %s): %s", pipe, sent_edge,
-                                sent.valid ? "dropped by reset" : "absent", result_text(seen)));
+                                either(sent.valid, "dropped by reset", "absent"), result_text(seen)));
         return;
       end
       assert (seen.valid)
@@ -154,7 +165,7 @@
         text = $sformatf("pipe %0d: lookup label 0x%05h hash 0x%04h tag 0x%02h at edge %0d gave %s; expected", pipe, sent.label, sent.hash,
                          sent.tag, sent_edge, result_text(seen));
         foreach (outcomes[i])
-          text = {text, i == 0 ? " " : " or ", result_text(outcomes[i].result)};
+          text = {text, either(i == 0, " ", " or "), result_text(outcomes[i].result)};
         report(text);
       end
       model.count_result(pipe, seen, outcomes);
@@ -376,9 +387,11 @@
         foreach (options[i])
           if (receiving.table_code == NEIGHBOR ? options[i][31:0] == data[31:0] : options[i] == data)
             matched = 1;
-        if (!matched)
+        if (!matched && receiving.tally)
+          receiving.mismatches++;
+        else if (!matched)
           report($sformatf("read-back of table %0d lane %0d word %0d is 0x%016h, expected 0x%016h%s", receiving.table_code,
-                           receiving.lane, address, data, options.size() > 0 ? options[0] : 64'h0, options.size() > 1 ? " or another" : ""));
+                           receiving.lane, address, data, options.size() > 0 ? options[0] : 64'h0, either(options.size() > 1, " or another", "")));
         else
           model.observed(receiving.table_code, receiving.lane, address,
                          receiving.table_code == NEIGHBOR ? {32'h0, data[31:0]} : data);
@@ -454,7 +467,7 @@
           beats_accepted_early++;
         if (trace)
           $display("%0.3f cfg_in beat %0d of packet %0d: 0x%016h last %0d%s", $realtime, beat_index, beat_index == 0 ? next_seq : current.seq,
-                   cfg_in_data, cfg_in_last, in_reset_window ? " (reset window)" : "");
+                   cfg_in_data, cfg_in_last, either(in_reset_window, " (reset window)", ""));
         if (beat_index == 0)
           issue(current);
         current.accepted_beats++;
@@ -473,6 +486,11 @@
       // The ports are judged once the first reset has stopped them
       if (edges_since_fall >= 3)
         ports_defined = 1;
+      if (edges_since_fall >= 3 && receiver_reset_due) begin
+        receiver_reset_due = 0;
+        receiving = null;
+        error_beat_due = 0;
+      end
       if (ports_defined) begin
         last_out_valid = cfg_out_valid;
         last_out_moved = cfg_out_valid && cfg_out_ready;
@@ -510,18 +528,21 @@
         drop_to.push_back(64'h7FFF_FFFF_FFFF_FFFF);
         core_clear_edge = core_edge + LATENCY;
       end
+      // Read-back beats may still move until the cfg_clk side stops, so the host's
+      // receiver drops its packet only then
       if (cfg) begin
         host_abort();
-        receiving = null;
-        error_beat_due = 0;
+        receiver_reset_due = 1;
       end
     endfunction
 
     static function automatic void note_rise(bit core);
       if (trace)
         $display("%0.3f reset rises: core %0d, core edge %0d, receiving %0d", $realtime, core, core_edge, receiving != null);
-      if (core)
+      if (core) begin
         drop_to[drop_to.size() - 1] = core_edge + LATENCY - 1;
+        first_edges.push_back(core_edge + LATENCY);
+      end
       if (core_rst_drive && cfg_rst_drive && !episode_cfg && receiving != null) begin
         error_beat_due = 1;
         receiving = null;
@@ -767,6 +788,8 @@
 
     static function automatic void stop_run();
       case_note("R1", $sformatf("%0d results checked, each exactly 11 cycles after its lookup", results_checked));
+      case_note("RESET-FIRST-LOOKUP", $sformatf("%0d core resets rose: the lookup at the tenth edge after the rise gave no result %0d times, the one at the eleventh a result %0d times",
+                                                first_edges.size(), tenth_dropped, eleventh_resolved));
       $display("results by flag: none %0d, no range %0d, SID invalid %0d, corrected %0d, uncorrectable %0d, member %0d, neighbor %0d, block %0d, busy %0d",
                results_by_flag[8], results_by_flag[0], results_by_flag[1], results_by_flag[2], results_by_flag[3], results_by_flag[4],
                results_by_flag[5], results_by_flag[6], results_by_flag[7]);

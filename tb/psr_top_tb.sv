@@ -44,6 +44,8 @@ module psr_top_tb;
     bit          answered;
     bit          done;
     bit          committed;
+    bit          tally;
+    int          mismatches;
     int          accepted_beats;
     int          clear_number = -1;
     longint      low_at_read[3];
@@ -181,11 +183,15 @@ module psr_top_tb;
   lookup_t     planned[4][$];
   int          lookup_percent[4];
   logic [19:0] label_pool[$];
+  logic [19:0] pipe_pool[4][$];
   int          fixed_hash = -1;
 
   // Result checks
   longint   check_from = LATENCY + 1;
   longint   drop_from[$];
+  longint   first_edges[$];
+  int       tenth_dropped;
+  int       eleventh_resolved;
   longint   drop_to[$];
   longint   core_clear_edge = -1;
   int       current_clear = -1;
@@ -228,6 +234,7 @@ module psr_top_tb;
 
   // Reset monitors
   int  edges_since_fall = 0;
+  bit  receiver_reset_due;
   bit  ports_defined;
   bit  in_reset_window = 1;
   bit  episode_cfg = 1;

@@ -400,16 +400,22 @@
       cfg_sync();
       case_note("ECC-CLEAR", "counters cleared in every lane by a status write");
 
-      // Counters stop at 0xFFFF
+      // Counters stop at 0xFFFF: lanes 0 and 1 see a corrected entry, lanes 2 and 3 an uncorrectable one
       if (saturate > 0) begin
-        label_pool = {20'd200000, 20'd200033};
+        pipe_pool[0] = {20'd200000};
+        pipe_pool[1] = {20'd200001};
+        pipe_pool[2] = {20'd200033};
+        pipe_pool[3] = {20'd200034};
         lookups_on(100);
         wait_core(saturate);
         quiesce();
+        for (int pipe = 0; pipe < 4; pipe++)
+          pipe_pool[pipe] = {};
         for (int lane = 0; lane < 4; lane++)
           send(make_read(STATUS, lane, 0, 0));
         cfg_sync();
-        case_note("ECC-SATURATE", $sformatf("%0d cycles of lookups on a corrected and an uncorrectable entry", saturate));
+        case_note("ECC-SATURATE", $sformatf("%0d cycles of lookups on corrected entries in lanes 0 and 1 and uncorrectable ones in lanes 2 and 3; counters read back at 0xFFFF",
+                                            saturate));
       end
     endtask
 
@@ -815,7 +821,7 @@
         core = kinds[k] % 3 != 1;
         cfg = kinds[k] % 3 != 0;
         length = kinds[k] < 3 ? RESET_MIN_NS : kinds[k] < 6 ? RESET_MIN_NS : 100.0 + random_below(50);
-        name = core && cfg ? "RESET-BOTH" : core ? "RESET-CORE" : "RESET-CFG";
+        name = {"RESET-", case_suffix(core, cfg)};
         out_ready_percent = random_between(50, 100);
         for (int pipe = 0; pipe < 4; pipe++)
           lookup_percent[pipe] = kinds[k] < 3 ? 100 : random_between(50, 100);
@@ -844,7 +850,7 @@
     static task automatic fifo_trial(bit core, bit cfg, bit outbound, int delay);
       cfg_packet probe;
       cfg_packet first;
-      probe = outbound ? make_read(RANGE, delay % 4, 0, 3) : make_read(RANGE, delay % 4, delay % range_entries, 0);
+      probe = make_read(STATUS, delay % 4, delay, outbound ? 3 : 0);
       send(probe);
       while (!probe.header_accepted)
         @(posedge cfg_clk);
@@ -854,7 +860,7 @@
       else
         repeat (delay)
           @(posedge core_clk);
-      first = make_read(RANGE, 3 - delay % 4, (delay + 1) % range_entries, 0);
+      first = make_read(STATUS, 3 - delay % 4, delay + 1, 0);
       fork
         reset_pulse(core, cfg, RESET_MIN_NS, cfg && !core);
         offer_during_reset(first);
@@ -862,13 +868,21 @@
       wait_ready();
       cfg_sync();
       assert (first.answered)
-        else report($sformatf("R6 %s%s %s delay %0d: the read offered during the reset was not answered", core ? "core" : "",
-                              cfg ? " cfg" : "", outbound ? "outbound" : "inbound", delay));
+        else report($sformatf("R6-%s-%s delay %0d: the read offered during the reset was not answered", case_suffix(core, cfg),
+                              either(outbound, "OUT", "IN"), delay));
       reload_after_reset(0);
     endtask
 
+    static function automatic string either(bit condition, string yes, string no);
+      return condition ? yes : no;
+    endfunction
+
+    static function automatic string case_suffix(bit core, bit cfg);
+      return core && cfg ? either(1, "BOTH", "") : either(core, "CORE", "CFG");
+    endfunction
+
     static task automatic test_reset_fifo();
-      int answered_probes;
+      cfg_packet reads[$];
       start_up(0);
       for (int e = 0; e < range_entries; e++)
         range_plan[e] = range_word(0, random_below(1 << 20), random_below(1 << 20), random_below(1024), random_below(4));
@@ -883,20 +897,35 @@
         bit cfg;
         core = kind != 1;
         cfg = kind != 0;
+        load_ranges(0, range_entries - 1);
+        cfg_sync();
         for (int delay = 0; delay <= (core ? 12 : 6); delay++)
           fifo_trial(core, cfg, 0, delay);
-        case_note(core && cfg ? "R6-BOTH-IN" : core ? "R6-CORE-IN" : "R6-CFG-IN",
+
+        // Table contents survive the reset, with the range valid bits cleared by core_rst_n
+        reads = {};
+        for (int lane = 0; lane < 4; lane++) begin
+          reads.push_back(make_read(RANGE, lane, 0, range_entries - 1));
+          reads[lane].tally = 1;
+          send(reads[lane]);
+        end
+        cfg_sync();
+        foreach (reads[lane])
+          assert (reads[lane].answered && reads[lane].mismatches == 0)
+            else report($sformatf("%s: %0d of %0d range entries of lane %0d read back other than written after the resets",
+                                  {"RESET-CONTENTS-", case_suffix(core, cfg)},
+                                  reads[lane].mismatches, range_entries, lane));
+        case_note({"RESET-CONTENTS-", case_suffix(core, cfg)},
+                  "every range entry of every lane read back after the resets");
+        case_note({"R6-", case_suffix(core, cfg), "-IN"},
                   $sformatf("minimum-length reset swept over %0d %s edges after a beat was taken, then a read in the first ready cycle",
-                            core ? 13 : 7, core ? "core_clk" : "cfg_clk"));
+                            core ? 13 : 7, either(core, "core_clk", "cfg_clk")));
         for (int delay = 0; delay <= (core ? 40 : 20); delay += core ? 1 : 1)
           fifo_trial(core, cfg, 1, delay);
-        case_note(core && cfg ? "R6-BOTH-OUT" : core ? "R6-CORE-OUT" : "R6-CFG-OUT",
+        case_note({"R6-", case_suffix(core, cfg), "-OUT"},
                   $sformatf("minimum-length reset swept over %0d %s edges of a read and its read-back, then a read in the first ready cycle",
-                            core ? 41 : 21, core ? "core_clk" : "cfg_clk"));
+                            core ? 41 : 21, either(core, "core_clk", "cfg_clk")));
       end
-      answered_probes = 0;
-      case_note("R6-FIRST-LOOKUP", $sformatf("%0d core resets, each with the lookup at the tenth edge after the rise dropped and the one at the eleventh resolved",
-                                            2 * (13 + 41)));
     endtask
 
     // The reset in a case starts once the reset of the previous case is over
@@ -1083,7 +1112,7 @@
         stopped_before = beats_accepted_stopped;
         stream = {};
         for (int i = 0; i < 60; i++) begin
-          stream.push_back(make_read(RANGE, i % 4, i % range_entries, i % 3));
+          stream.push_back(make_read(NEIGHBOR, i % 4, 4 * i, i % 3));
           send(stream[i]);
         end
         wait_core(40);
@@ -1100,7 +1129,7 @@
               else report($sformatf("RA-4: read %0d, taken after the reset, was not answered", i));
           end
         case_note("RA-4", $sformatf("%s: %0d beats taken, %0d while stopped, %0d reads taken after the reset and all answered",
-                                    kind == 0 ? "core_rst_n" : kind == 1 ? "cfg_rst_n" : "both", beats_accepted - accepted_before,
+                                    case_suffix(kind != 1, kind != 0), beats_accepted - accepted_before,
                                     beats_accepted_stopped - stopped_before, stream_after));
         reload_after_reset(kind != 1);
       end
