@@ -1,0 +1,108 @@
+# SLVT share and placed cells of the lane, the top and the whole resolver
+#
+# openroad -exit -no_init -threads 1 scripts/check_vt_share.tcl, with
+#   LANE_DATABASE, TOP_DATABASE  placed or routed databases
+#   FAULT                        optional: "slvt" turns the lane's LVT logic
+#                                cells into SLVT in memory before counting
+
+set slvt_limit 32.0
+set estimate 110000
+set failures 0
+
+proc result { ok text } {
+  global failures
+  if { $ok } {
+    puts "pass $text"
+  } else {
+    puts "FAIL $text"
+    incr failures
+  }
+}
+
+# Counts of one database
+# Taps, fillers and decaps carry no logic and stay out of the Vt share.
+proc count { file fault } {
+  set db [odb::dbDatabase_create]
+  if { [catch { odb::read_db $db $file } message] } {
+    error "cannot read $file: $message"
+  }
+  set block [[$db getChip] getBlock]
+  set counts [dict create logic 0 L 0 SL 0 R 0 macros 0 physical 0 unplaced 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if { [$master isBlock] } {
+      if { [$master getName] ne "psr_lane" } {
+        dict incr counts macros
+      }
+      continue
+    }
+    if { $type in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match ENDCAP* $type] } {
+      dict incr counts physical
+      continue
+    }
+    if { $type ni {CORE CORE_TIEHIGH CORE_TIELOW} } {
+      error "[$inst getName] has a master of type $type"
+    }
+    if { ![regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavor] } {
+      error "[$inst getName] has a master of no known Vt, [$master getName]"
+    }
+    if { $fault && $flavor eq "L" } {
+      set twin [$db findMaster [regsub {_L$} [$master getName] _SL]]
+      if { $twin != "NULL" } {
+        $inst swapMaster $twin
+        set flavor SL
+      }
+    }
+    dict incr counts logic
+    dict incr counts $flavor
+    if { ![$inst isPlaced] } {
+      dict incr counts unplaced
+    }
+  }
+  return $counts
+}
+
+proc share { slvt cells } {
+  return [expr { $cells ? 100.0 * $slvt / $cells : 0.0 }]
+}
+
+set fault [expr { [info exists ::env(FAULT)] && $::env(FAULT) eq "slvt" }]
+if { [catch {
+  set lane [count $::env(LANE_DATABASE) $fault]
+  set top [count $::env(TOP_DATABASE) 0]
+} message] } {
+  puts "VT SHARE FAIL: $message"
+  exit 1
+}
+
+# Each level
+foreach level {psr_lane psr_top} counts [list $lane $top] estimate_cells {24000 14000} {
+  set cells [dict get $counts logic]
+  set slvt [dict get $counts SL]
+  puts [format "%s: %d cells (estimate %d), LVT %d, SLVT %d, RVT %d, %d SRAM macros, %d taps and fillers" \
+    $level $cells $estimate_cells [dict get $counts L] $slvt [dict get $counts R] \
+    [dict get $counts macros] [dict get $counts physical]]
+  result [expr { $cells > 0 && [dict get $counts unplaced] == 0 }] \
+    "$level placed: [dict get $counts unplaced] of $cells cells not placed"
+  result [expr { [share $slvt $cells] <= $slvt_limit }] \
+    [format "%s SLVT: %.1f%% of cells (at most %.0f%%)" $level [share $slvt $cells] $slvt_limit]
+}
+
+# Whole resolver: four lanes and the top
+set cells [expr { 4 * [dict get $lane logic] + [dict get $top logic] }]
+set slvt [expr { 4 * [dict get $lane SL] + [dict get $top SL] }]
+set macros [expr { 4 * [dict get $lane macros] + [dict get $top macros] }]
+puts [format "resolver: %d cells, %.2f times the estimate of %d, %d SRAM macros" \
+  $cells [expr { double($cells) / $estimate }] $estimate $macros]
+result [expr { [share $slvt $cells] <= $slvt_limit }] \
+  [format "resolver SLVT: %.1f%% of cells (at most %.0f%%)" [share $slvt $cells] $slvt_limit]
+result [expr { $cells <= 1.5 * $estimate }] \
+  [format "resolver size: %d cells (at most 1.5 times %d)" $cells $estimate]
+
+puts "FIGURE lane_cells [dict get $lane logic]"
+puts "FIGURE top_cells [dict get $top logic]"
+puts "FIGURE resolver_cells $cells"
+puts [format "FIGURE resolver_slvt_pct %.1f" [share $slvt $cells]]
+puts [expr { $failures ? "VT SHARE FAIL" : "VT SHARE PASS" }]
+exit [expr { $failures ? 1 : 0 }]
