@@ -79,13 +79,6 @@
       planned[pipe].push_back(sent);
     endfunction
 
-    static function automatic void plan_gap(int pipe, int cycles);
-      lookup_t idle;
-      idle = '0;
-      repeat (cycles)
-        planned[pipe].push_back(idle);
-    endfunction
-
     static function automatic void lookups_off();
       for (int pipe = 0; pipe < 4; pipe++)
         lookup_percent[pipe] = 0;
@@ -266,7 +259,6 @@
       packet.seq = next_seq++;
       packet.header_accepted = 1;
       packet.header_cfg_edge = cfg_edge;
-      packet.header_core_edge = core_edge;
       if (packet.is_write && packet.table_code == STATUS) begin
         if (packet.beats.size() > 1) begin
           packet.clear_number = model.clear_started();
@@ -408,7 +400,6 @@
     static function automatic void answered(cfg_packet packet);
       commit_t entry;
       packet.answered = 1;
-      packet.answer_core_edge = core_edge;
       foreach (outstanding[i])
         if (outstanding[i].seq <= packet.seq)
           outstanding[i].done = 1;
@@ -473,10 +464,8 @@
         current.accepted_beats++;
         beat_index++;
         presenting = 0;
-        if (beat_index == current.beats.size()) begin
-          current.all_accepted = 1;
+        if (beat_index == current.beats.size())
           current = null;
-        end
       end
 
       // Read-back handshake: valid holds its beat until it moves
@@ -665,6 +654,7 @@
     endfunction
 
     static function automatic void base_ranges();
+      int start;
       foreach (range_plan[i]) begin
         range_plan[i] = '0;
         range_alternate[i] = '0;
@@ -678,11 +668,17 @@
       plan_range(6, range_word(0, 60000, 60100, 0, 1), range_word(1, 60000, 60015, 700, 1));
       plan_range(7, range_word(1, 0, 15, 700, 1), range_word(1, 0, 15, 702, 1));
       plan_range(8, range_word(1, 20'hFFFF0, 20'hFFFFF, 1000, 3), range_word(1, 20'hFFFF0, 20'hFFFFF, 1008, 3));
+      // Every other entry holds 16 labels of its own, so that lookups reach every entry
+      for (int e = 9; e < 64; e++) begin
+        start = e % 4 == 1 ? 512 : e % 4 == 2 ? 960 : 0;
+        plan_range(e, range_word(1, 200000 + 16 * e, 200000 + 16 * e + 15, start, e % 4),
+                   range_word(1, 200000 + 16 * e, 200000 + 16 * e + 15, start + 2, e % 4));
+      end
     endfunction
 
     static function automatic void base_pool(int miss_percent);
       label_pool = {};
-      for (int e = 0; e < 9; e++)
+      for (int e = 0; e < range_entries; e++)
         for (int i = 0; i < 2; i++) begin
           logic [63:0] word;
           word = i == 0 ? range_plan[e] : range_alternate[e];
@@ -755,7 +751,7 @@
       write_list(MEMBER, addresses, 64);
       foreach (sid_loaded[i])
         sid_loaded[i] = 0;
-      for (int e = 0; e < 9; e++) begin
+      for (int e = 0; e < range_entries; e++) begin
         mark_reach(range_plan[e]);
         mark_reach(range_alternate[e]);
       end

@@ -38,7 +38,6 @@ module psr_top_tb;
     int          pause_at = -1;
     bit          resumed;
     bit          header_accepted;
-    bit          all_accepted;
     bit          cut;
     bit          maybe_lost;
     bit          answered;
@@ -51,8 +50,6 @@ module psr_top_tb;
     longint      low_at_read[3];
     logic [63:0] read_words[$];
     longint      header_cfg_edge;
-    longint      header_core_edge;
-    longint      answer_core_edge;
   endclass
 
   typedef struct {

@@ -123,7 +123,7 @@
         if (words.size() > 0)
           packet = make_write(NEIGHBOR, start, words, chance(80) ? OP_WRITE : OP_RAW_WRITE);
       end else if (roll < 61) begin
-        start = random_below(9);
+        start = random_below(range_entries);
         if (!reserved_word(RANGE, start))
           packet = make_write(RANGE, start, {chance(50) ? range_alternate[start] : range_plan[start]});
       end else if (roll < 86) begin
@@ -214,7 +214,7 @@
     endfunction
 
     static function automatic int first_hit(logic [19:0] label);
-      for (int e = 0; e < 9; e++)
+      for (int e = 0; e < range_entries; e++)
         if (range_hits(range_plan[e], label))
           return e;
       return -1;
@@ -286,25 +286,25 @@
       for (int label = 100000; label <= 100511; label++)
         all.push_back(20'(label));
 
-      // SID bank 3: lookups read words 3, 11, 19 and so on, the writes go to 515, 523, 531, 539
-      label_pool = {};
-      foreach (all[i])
-        if (((all[i] - 100000) / 2) % 8 == 3)
-          label_pool.push_back(all[i]);
-      packets = {};
-      for (int w = 515; w <= 539; w += 8)
-        packets.push_back(make_write(SID, w, {random_sid_beat()}));
-      busy_phase("BUSY-SID", packets, '{4, 4, 4, 4});
+      // Each SID bank b: lookups read words b, b + 8 and so on, the writes go to words 512 + b and 520 + b
+      for (int bank = 0; bank < 8; bank++) begin
+        label_pool = {};
+        foreach (all[i])
+          if (((all[i] - 100000) / 2) % 8 == bank)
+            label_pool.push_back(all[i]);
+        packets = {make_write(SID, 512 + bank, {random_sid_beat()}), make_write(SID, 520 + bank, {random_sid_beat()})};
+        busy_phase($sformatf("BUSY-SID-BANK%0d", bank), packets, '{2, 2, 2, 2});
+      end
 
-      // Member bank 2: lookups use entries i with i mod 4 = 2, the writes go to words 258, 262, 266, 270
-      label_pool = {};
-      foreach (all[i])
-        if ((all[i] - 100000) % 4 == 2)
-          label_pool.push_back(all[i]);
-      packets = {};
-      for (int w = 258; w <= 270; w += 4)
-        packets.push_back(make_write(MEMBER, w, {random_member_beat(100)}));
-      busy_phase("BUSY-MEMBER", packets, '{4, 4, 4, 4});
+      // Each member bank m: lookups use entries i with i mod 4 = m, the writes go to words 256 + m and 260 + m
+      for (int bank = 0; bank < 4; bank++) begin
+        label_pool = {};
+        foreach (all[i])
+          if ((all[i] - 100000) % 4 == bank)
+            label_pool.push_back(all[i]);
+        packets = {make_write(MEMBER, 256 + bank, {random_member_beat(100)}), make_write(MEMBER, 260 + bank, {random_member_beat(100)})};
+        busy_phase($sformatf("BUSY-MEMBER-BANK%0d", bank), packets, '{2, 2, 2, 2});
+      end
 
       // Neighbor tables: every lookup is good and needs its neighbor table
       label_pool = all;
