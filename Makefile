@@ -85,6 +85,7 @@ $$($(1)_reports)/3_placed.rpt: $$($(1)_results)/3_place.odb flow/lib/report_plac
 $(1)-image: $$($(1)_results)/3_place.odb
 	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1),run RUN_SCRIPT=flow/lib/save_image.tcl \
 	  RUN_LOG_NAME_STEM=3_placed_image IMAGE_FILE=runs/$(1)_placed.png)
+	magick runs/$(1)_placed.png -colors 8 runs/$(1)_placed.png
 
 clean-$(1):
 	rm -rf $(BUILD)/$(1)
