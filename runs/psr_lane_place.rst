@@ -269,6 +269,10 @@ Not checked
 Hold, clock skew and insertion delay were not judged, since there is no
 clock tree yet. Routing congestion is known only from the placer's estimate,
 whose worst half percent of bins is at 1.03. The grid's static drop and the
-lane's timing and abstract views were not made here. ``signoff run --early``
-was not run on this database, because the lane's sign-off configuration does
-not exist yet.
+lane's timing and abstract views were not made here.
+
+The lane's sign-off configuration has no modes or port budgets yet. With a
+copy of it that adds the functional and shift SDCs as modes, the scan ports
+as inserted, and the port entries that the SDCs follow,
+``signoff run --early`` on this database passed lock, placement (taps),
+exceptions, constrained and sdc in both modes.

@@ -1,4 +1,4 @@
 # psr_lane scan chains
-# Four chains of about 600 flops, all on core_clk, stitched in 5 um bands.
+# The lane has one clock, so its four chains are cut by location alone.
 source flow/lib/scan.tcl
 scan_stitch 4 5.0 BUFx2_ASAP7_75t_L
