@@ -200,13 +200,13 @@ package psr_model_pkg;
 
   // Totals when a clear of the counters was taken and when it was known done
   class status_clear;
-    longint low[4][3];
-    longint high[4][3];
+    longint low[4][3] = '{default: '{default: 0}};
+    longint high[4][3] = '{default: '{default: 0}};
   endclass
 
   class psr_model;
 
-    int range_entries;
+    int range_entries = 0;
 
     // Values that each copy of a word may hold, keyed by key_of()
     logic [63:0] values[int][$];
@@ -218,20 +218,20 @@ package psr_model_pkg;
     bit          finished[int];
     bit          cut[int];
     window_t     windows[$];
-    int          version;
+    int          version = 0;
 
     // Range entries start with their valid bit clear and the rest unknown
     bit          range_written[int];
 
     // Words with one known value, kept flat for the common case
-    logic [63:0] firm[32768];
-    bit          firm_known[32768];
+    logic [63:0] firm[32768] = '{default: '0};
+    bit          firm_known[32768] = '{default: 0};
 
     // Status counters as running totals of the results seen, per lane, for
     // corrected, uncorrectable and busy in the lane. A busy result that may
     // come from the lane or from the top counts only in the high total.
-    longint      total_low[4][3];
-    longint      total_high[4][3];
+    longint      total_low[4][3] = '{default: '{default: 0}};
+    longint      total_high[4][3] = '{default: '{default: 0}};
     status_clear clears[$];
 
     function new(int entries);

@@ -464,8 +464,10 @@
         current.accepted_beats++;
         beat_index++;
         presenting = 0;
-        if (beat_index == current.beats.size())
+        if (beat_index == current.beats.size()) begin
+          current.last_core_edge = core_edge;
           current = null;
+        end
       end
 
       // Read-back handshake: valid holds its beat until it moves
@@ -496,14 +498,11 @@
     static function automatic void note_fall(bit core, bit cfg);
       if (trace)
         $display("%0.3f reset falls: core %0d cfg %0d, core edge %0d, receiving %0d", $realtime, core, cfg, core_edge, receiving != null);
-      if (core_rst_drive && cfg_rst_drive) begin
+      if (core_rst_drive && cfg_rst_drive)
         episode_cfg = 0;
-        fall_time = $realtime;
-      end
       episode_cfg |= cfg;
       edges_since_fall = 0;
       in_reset_window = 1;
-      reset_epoch++;
       model.cut_pending();
       foreach (expect_queue[i])
         expect_queue[i].maybe_lost = 1;
@@ -653,8 +652,12 @@
       end
     endfunction
 
+    // Starts that lead into SID words that the base tables load
+    static function automatic int algorithm_start(int algorithm);
+      return algorithm == 1 ? 512 : algorithm == 2 ? 960 : 0;
+    endfunction
+
     static function automatic void base_ranges();
-      int start;
       foreach (range_plan[i]) begin
         range_plan[i] = '0;
         range_alternate[i] = '0;
@@ -669,11 +672,10 @@
       plan_range(7, range_word(1, 0, 15, 700, 1), range_word(1, 0, 15, 702, 1));
       plan_range(8, range_word(1, 20'hFFFF0, 20'hFFFFF, 1000, 3), range_word(1, 20'hFFFF0, 20'hFFFFF, 1008, 3));
       // Every other entry holds 16 labels of its own, so that lookups reach every entry
-      for (int e = 9; e < 64; e++) begin
-        start = e % 4 == 1 ? 512 : e % 4 == 2 ? 960 : 0;
-        plan_range(e, range_word(1, 200000 + 16 * e, 200000 + 16 * e + 15, start, e % 4),
-                   range_word(1, 200000 + 16 * e, 200000 + 16 * e + 15, start + 2, e % 4));
-      end
+      // The alternate of such an entry has the other value in both algorithm bits
+      for (int e = 9; e < 64; e++)
+        plan_range(e, range_word(1, 200000 + 16 * e, 200000 + 16 * e + 15, algorithm_start(e % 4), e % 4),
+                   range_word(1, 200000 + 16 * e, 200000 + 16 * e + 15, algorithm_start(3 - e % 4) + 2, 3 - e % 4));
     endfunction
 
     static function automatic void base_pool(int miss_percent);

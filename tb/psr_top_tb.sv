@@ -27,29 +27,30 @@ module psr_top_tb;
   class cfg_packet;
     logic [63:0] beats[$];
     bit          lasts[$];
-    int          operation;
-    int          table_code;
-    int          lane;
-    int          address;
-    int          count;
-    bit          is_read;
-    bit          is_write;
+    int          operation = 0;
+    int          table_code = 0;
+    int          lane = 0;
+    int          address = 0;
+    int          count = 0;
+    bit          is_read = 0;
+    bit          is_write = 0;
     int          seq = -1;
     int          pause_at = -1;
-    bit          resumed;
-    bit          header_accepted;
-    bit          cut;
-    bit          maybe_lost;
-    bit          answered;
-    bit          done;
-    bit          committed;
-    bit          tally;
-    int          mismatches;
-    int          accepted_beats;
+    bit          resumed = 0;
+    bit          header_accepted = 0;
+    bit          cut = 0;
+    bit          maybe_lost = 0;
+    bit          answered = 0;
+    bit          done = 0;
+    bit          committed = 0;
+    bit          tally = 0;
+    int          mismatches = 0;
+    int          accepted_beats = 0;
     int          clear_number = -1;
-    longint      low_at_read[3];
+    longint      low_at_read[3] = '{default: 0};
     logic [63:0] read_words[$];
-    longint      header_cfg_edge;
+    longint      header_cfg_edge = 0;
+    longint      last_core_edge = 0;
   endclass
 
   typedef struct {
@@ -62,10 +63,10 @@ module psr_top_tb;
   logic        cfg_clk = 0;
   logic        core_rst_n = 0;
   logic        cfg_rst_n = 0;
-  logic        lookup_valid[4];
-  logic [19:0] lookup_label[4];
-  logic [15:0] lookup_hash[4];
-  logic [7:0]  lookup_tag[4];
+  logic        lookup_valid[4] = '{default: 0};
+  logic [19:0] lookup_label[4] = '{default: 0};
+  logic [15:0] lookup_hash[4] = '{default: 0};
+  logic [7:0]  lookup_tag[4] = '{default: 0};
   logic        result_valid[4];
   logic [19:0] result_label[4];
   logic [7:0]  result_port[4];
@@ -160,8 +161,8 @@ module psr_top_tb;
 
   psr_model model;
   string    test_name;
-  int       errors;
-  int       range_entries;
+  int       errors = 0;
+  int       range_entries = 0;
 
   // Random numbers of the bench's own, so that a run repeats on any simulator
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
@@ -178,7 +179,7 @@ module psr_top_tb;
   // Lookup traffic
   lookup_t     history[4][HISTORY];
   lookup_t     planned[4][$];
-  int          lookup_percent[4];
+  int          lookup_percent[4] = '{default: 0};
   logic [19:0] label_pool[$];
   logic [19:0] pipe_pool[4][$];
   int          fixed_hash = -1;
@@ -187,31 +188,31 @@ module psr_top_tb;
   longint   check_from = LATENCY + 1;
   longint   drop_from[$];
   longint   first_edges[$];
-  int       tenth_dropped;
-  int       eleventh_resolved;
+  int       tenth_dropped = 0;
+  int       eleventh_resolved = 0;
   longint   drop_to[$];
   longint   core_clear_edge = -1;
   int       current_clear = -1;
-  longint   results_checked;
-  longint   results_by_flag[9];
+  longint   results_checked = 0;
+  longint   results_by_flag[9] = '{default: 0};
   longint   window_start = -1;
   longint   window_end = -1;
-  longint   window_results;
+  longint   window_results = 0;
   longint   busy_edges[4][$];
-  result_t  last_result[4];
+  result_t  last_result[4] = '{default: '0};
   commit_t  commit_queue[$];
 
   // Configuration host on cfg_in
   cfg_packet send_queue[$];
   cfg_packet current;
-  int        beat_index;
-  bit        presenting;
+  int        beat_index = 0;
+  bit        presenting = 0;
   int        next_seq = 1;
   cfg_packet outstanding[$];
   int        host_gap_percent = 0;
-  longint    beats_accepted;
-  longint    beats_accepted_stopped;
-  longint    beats_accepted_early;
+  longint    beats_accepted = 0;
+  longint    beats_accepted_stopped = 0;
+  longint    beats_accepted_early = 0;
 
   // Words of packets that a reset cut, to be written again
   int cut_words[$];
@@ -219,29 +220,27 @@ module psr_top_tb;
   // Read-backs on cfg_out
   cfg_packet expect_queue[$];
   cfg_packet receiving;
-  int        received;
-  bit        error_beat_due;
-  int        error_beats_seen;
+  int        received = 0;
+  bit        error_beat_due = 0;
+  int        error_beats_seen = 0;
   int        out_ready_percent = 100;
   int        out_ready_budget = -1;
-  bit        last_out_valid;
-  bit        last_out_moved;
-  logic [63:0] last_out_data;
-  bit        last_out_last;
+  bit        last_out_valid = 0;
+  bit        last_out_moved = 0;
+  logic [63:0] last_out_data = '0;
+  bit        last_out_last = 0;
 
   // Reset monitors
   int  edges_since_fall = 0;
-  bit  receiver_reset_due;
-  bit  ports_defined;
+  bit  receiver_reset_due = 0;
+  bit  ports_defined = 0;
   bit  in_reset_window = 1;
   bit  episode_cfg = 1;
-  int  reset_epoch;
-  real fall_time;
 
   // Base configuration: ranges, their alternates and the words they reach
-  logic [63:0] range_plan[64];
-  logic [63:0] range_alternate[64];
-  bit          sid_loaded[2048];
+  logic [63:0] range_plan[64] = '{default: '0};
+  logic [63:0] range_alternate[64] = '{default: '0};
+  bit          sid_loaded[2048] = '{default: 0};
   int          sid_loaded_list[$];
 
   int watchdog_us = 400;
@@ -249,13 +248,13 @@ module psr_top_tb;
   // Words that a packet not yet finished may write
   cfg_packet reservations[int];
 
-  bit      race_tracing;
+  bit      race_tracing = 0;
   result_t race_trace[4][$];
 
   longint r7_from = -1;
   longint r7_to = -1;
-  longint r7_results;
-  longint r7_matched;
+  longint r7_results = 0;
+  longint r7_matched = 0;
 
   // Steps of the bench; class methods are compiled once rather than at every call
   class bench;

@@ -185,10 +185,17 @@
       base_pool(5);
       case_note("RANDOM", $sformatf("%0d configuration packets, cfg_out_ready %0d%%, host gaps %0d%%", operations, out_ready_percent,
                                     host_gap_percent));
-      repeat (operations) begin
+      for (int i = 0; i < operations; i++) begin
         random_operation(1);
         wait_core(random_below(30));
         wait_outstanding(3);
+
+        // Halfway, every range entry takes its alternate
+        if (i == operations / 2) begin
+          cfg_sync();
+          load_ranges(0, range_entries - 1, 1);
+          cfg_sync();
+        end
       end
       cfg_sync();
       quiesce();
@@ -225,9 +232,16 @@
     endfunction
 
     // Configuration at full lookup rate on one bank
-    static task automatic busy_phase(string name, cfg_packet packets[$], int expected[4]);
+    // The slot is taken in the 17th cycle after the lane or neighbor table receives
+    // the command, and no earlier than the core edge after its last beat was taken, so
+    // a busy result leaves at least soonest cycles after that edge (24 for a SID bank,
+    // 20 for a member bank, 18 for a neighbor table, from their pipeline stages).
+    static task automatic busy_phase(string name, cfg_packet packets[$], int expected[4], int soonest);
       int busy_before[4];
       int gap;
+      int word;
+      int earliest;
+      earliest = 1 << 30;
       lookups_on(100);
       wait_core(30);
       for (int pipe = 0; pipe < 4; pipe++)
@@ -245,10 +259,22 @@
             else report($sformatf("%s: lane %0d busy lookups only %0d cycles apart, less than the 16-cycle wait and its slot", name,
                                   pipe, gap));
         end
+        word = 0;
+        for (int i = busy_before[pipe]; i < busy_total(pipe); i++) begin
+          while (word < packets.size() && packets[word].is_read && packets[word].lane != pipe)
+            word++;
+          if (word < packets.size() && busy_edges[pipe][i] - packets[word].last_core_edge < earliest)
+            earliest = int'(busy_edges[pipe][i] - packets[word].last_core_edge);
+          if (word < packets.size())
+            assert (busy_edges[pipe][i] >= packets[word].last_core_edge + soonest)
+              else report($sformatf("%s: lane %0d busy result at core edge %0d, %0d cycles after the command's last beat was taken, before the 16-cycle wait",
+                                    name, pipe, busy_edges[pipe][i], busy_edges[pipe][i] - packets[word].last_core_edge));
+          word++;
+        end
       end
-      case_note(name, $sformatf("busy lookups per lane %0d %0d %0d %0d, expected %0d %0d %0d %0d, none lost",
+      case_note(name, $sformatf("busy lookups per lane %0d %0d %0d %0d, expected %0d %0d %0d %0d, none lost; the first %0d cycles after its command, at least %0d",
                                 busy_total(0) - busy_before[0], busy_total(1) - busy_before[1], busy_total(2) - busy_before[2],
-                                busy_total(3) - busy_before[3], expected[0], expected[1], expected[2], expected[3]));
+                                busy_total(3) - busy_before[3], expected[0], expected[1], expected[2], expected[3], earliest, soonest));
     endtask
 
     static task automatic test_busy();
@@ -293,7 +319,7 @@
           if (((all[i] - 100000) / 2) % 8 == bank)
             label_pool.push_back(all[i]);
         packets = {make_write(SID, 512 + bank, {random_sid_beat()}), make_write(SID, 520 + bank, {random_sid_beat()})};
-        busy_phase($sformatf("BUSY-SID-BANK%0d", bank), packets, '{2, 2, 2, 2});
+        busy_phase($sformatf("BUSY-SID-BANK%0d", bank), packets, '{2, 2, 2, 2}, 24);
       end
 
       // Each member bank m: lookups use entries i with i mod 4 = m, the writes go to words 256 + m and 260 + m
@@ -303,7 +329,7 @@
           if ((all[i] - 100000) % 4 == bank)
             label_pool.push_back(all[i]);
         packets = {make_write(MEMBER, 256 + bank, {random_member_beat(100)}), make_write(MEMBER, 260 + bank, {random_member_beat(100)})};
-        busy_phase($sformatf("BUSY-MEMBER-BANK%0d", bank), packets, '{2, 2, 2, 2});
+        busy_phase($sformatf("BUSY-MEMBER-BANK%0d", bank), packets, '{2, 2, 2, 2}, 20);
       end
 
       // Neighbor tables: every lookup is good and needs its neighbor table
@@ -311,7 +337,7 @@
       packets = {};
       for (int n = 0; n < 4; n++)
         packets.push_back(make_write(NEIGHBOR, 4 * n + 3, {random_neighbor_beat()}));
-      busy_phase("BUSY-NEIGHBOR", packets, '{4, 4, 4, 4});
+      busy_phase("BUSY-NEIGHBOR", packets, '{4, 4, 4, 4}, 18);
 
       // A read takes a slot in the named copy alone
       label_pool = {};
@@ -319,7 +345,7 @@
         if (((all[i] - 100000) / 2) % 8 == 3)
           label_pool.push_back(all[i]);
       packets = {make_read(SID, 2, 515, 0), make_read(SID, 2, 523, 0), make_read(SID, 2, 531, 0)};
-      busy_phase("BUSY-READ", packets, '{0, 0, 3, 0});
+      busy_phase("BUSY-READ", packets, '{0, 0, 3, 0}, 24);
 
       // The lane's busy counter counts the SID, member and read cases but not the neighbor tables'
       quiesce();
