@@ -1,0 +1,61 @@
+#!/bin/sh
+# Flat timing of psr_top and its four lanes, both modes at SS and FF
+# Usage: scripts/check_flat_timing.sh TOP_DIR LANE_DIR WORK_DIR
+# TOP_DIR and LANE_DIR are the levels' sign-off folders, which hold
+# layout/final.v and parasitics/SS.spef and FF.spef.
+set -u
+top=$1
+lane=$2
+work=$3
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+mkdir -p "$work"
+
+missing=""
+for file in "$top/layout/final.v" "$lane/layout/final.v" \
+    "$top/parasitics/SS.spef" "$top/parasitics/FF.spef" \
+    "$lane/parasitics/SS.spef" "$lane/parasitics/FF.spef"; do
+  [ -s "$file" ] || missing="$missing $file"
+done
+if [ -n "$missing" ]; then
+  echo "FLAT TIMING FAIL: missing$missing"
+  exit 1
+fi
+
+failed=0
+for corner in SS FF; do
+  # Liberty of the corner
+  # OpenSTA passes no rising edge through an ICG whose enable is held high,
+  # as scan_en is in shift, while its clock arc has a when condition. We drop
+  # that condition in run-time copies of the sequential views.
+  liberty=""
+  for vt in LVT SLVT; do
+    for group in AO INVBUF OA SIMPLE; do
+      liberty="$liberty $(ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*)"
+    done
+    sequential=$(ls "$platform"/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib)
+    awk '/when : "\(ENA\) \+ \(!ENA \* SE\)";/ && previous ~ /timing_type : combinational/ {previous = $0; next}
+         {print; previous = $0}' "$sequential" >"$work/$(basename "$sequential")"
+    liberty="$liberty $work/$(basename "$sequential")"
+  done
+  liberty="$liberty $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib"
+
+  for mode in func shift; do
+    log=$work/${mode}_$corner.log
+    TOP_NETLIST=$top/layout/final.v TOP_SPEF=$top/parasitics/$corner.spef \
+    LANE_NETLIST=$lane/layout/final.v LANE_SPEF=$lane/parasitics/$corner.spef \
+    LIBERTY=$liberty MODE=$mode CORNER=$corner \
+      timeout 1800 sta -no_init -no_splash -threads 1 -exit scripts/check_flat_timing.tcl >"$log" 2>&1
+    status=$?
+    grep -E "^(pass|FAIL|FIGURE|Error)" "$log"
+    if [ $status -ne 0 ] || ! grep -q "^FLAT TIMING PASS $mode $corner$" "$log"; then
+      echo "failed: $mode $corner, status $status ($log)"
+      failed=$((failed + 1))
+    fi
+  done
+done
+
+if [ $failed -ne 0 ]; then
+  echo "FLAT TIMING FAIL: $failed of 4 sessions"
+  exit 1
+fi
+echo "FLAT TIMING PASS"
