@@ -98,8 +98,8 @@ psr_lane_place_inputs = flow/psr_lane/place.mk $(sort $(wildcard flow/psr_lane/p
 $(eval $(call level,psr_lane))
 
 # CI runs the lane through placement
-.PHONY: ci
-ci: psr_lane-place
+# Landing checks (flow/ci.mk)
+include flow/ci.mk
 
 # Top
 include flow/psr_top/rules.mk
