@@ -105,9 +105,18 @@ module psr_cfg_port (
   always_ff @(posedge out_clk) begin
     if (out_error) begin
       cfg_out_data <= ERROR_BEAT;
-      cfg_out_last <= 1'b1;
     end else begin
       cfg_out_data <= out_beat[63:0];
+    end
+  end
+
+  // The last flag is a control output, so it is reset and kept off the gate
+  always_ff @(posedge clk) begin
+    if (!reset_n || stop) begin
+      cfg_out_last <= 1'b0;
+    end else if (out_error) begin
+      cfg_out_last <= 1'b1;
+    end else if (out_pop) begin
       cfg_out_last <= out_beat[64];
     end
   end
