@@ -2,4 +2,4 @@
 
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/psr_top/place_global.tcl
-export POST_DETAIL_PLACE_TCL = flow/psr_top/place_check_supply.tcl
+export POST_DETAIL_PLACE_TCL = flow/psr_top/place_detail.tcl

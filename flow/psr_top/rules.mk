@@ -32,3 +32,11 @@ psr_top_floorplan_inputs = flow/psr_top/floorplan.mk $(sort $(wildcard flow/psr_
 psr_top_place_inputs = flow/psr_top/place.mk $(sort $(wildcard flow/psr_top/place_*.tcl))
 $(eval $(call level,psr_top))
 $(psr_top_stamps)/synth: $(psr_top_lane_views)
+
+# Bump feed points for sign-off, written from the floorplan and committed
+flow/psr_top/power_sources.toml: $(psr_top_results)/2_floorplan.odb flow/psr_top/bump_sources.tcl
+	$(call orfs,psr_top,run RUN_SCRIPT=flow/psr_top/bump_sources.tcl \
+	  RUN_LOG_NAME_STEM=2_bump_sources SOURCES_FILE=$@)
+
+.PHONY: psr_top-bumps
+psr_top-bumps: flow/psr_top/power_sources.toml
