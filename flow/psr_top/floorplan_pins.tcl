@@ -112,5 +112,5 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {[llength $unplaced]} {
-  error "ports without a place: $unplaced"
+  error "[llength $unplaced] ports without a place, such as [lrange $unplaced 0 4]"
 }

@@ -22,7 +22,10 @@ source flow/lib/scan.tcl
 
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
-  while {![llength [$net getBTerms]]} {
+  while {$net eq "NULL" || ![llength [$net getBTerms]]} {
+    if {$net eq "NULL"} {
+      error "scan: the clock of [$inst getName] is unconnected"
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
