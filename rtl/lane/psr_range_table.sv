@@ -81,15 +81,17 @@ module psr_range_table #(
 
     psr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_select[i] || !reset_n),
+      .enable      (write_select[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
+    // The valid bit clears on reset while the fields keep their contents,
+    // so it stays on the free clock and the gate opens only for a write
+    always_ff @(posedge clk) begin
       if (!reset_n) begin
         valid <= 1'b0;
-      end else begin
+      end else if (write_select[i]) begin
         valid <= write_data[63];
       end
     end
