@@ -66,6 +66,9 @@ package psr_model_pkg;
     logic [63:0] choices;
   } prefix_t;
 
+  // The functions carry no_inline_task, so that Verilator compiles each once;
+  // inlined at every call of the bench, they made its build take minutes.
+
   // Header beat of a configuration packet
   function automatic logic [63:0] header(int operation, int table_code, int address, int count = 0, int lane = 0);
     /* verilator no_inline_task */
@@ -537,14 +540,16 @@ package psr_model_pkg;
       // Range compare and select
       hit = 0;
       racing = 0;
+      // A lookup whose compare saw the entry before its write, and hit it, may race
       for (int e = 0; e < range_entries && pending_seq.size() > 0; e++) begin
         if (pending_seq.exists(key_of(RANGE, lane, e))) begin
-          options = values[key_of(RANGE, lane, e)];
+          options = earlier[key_of(RANGE, lane, e)];
           foreach (options[i])
             if (range_hits(options[i], label))
               racing = 1;
         end
       end
+
       // The race is checked first, and a racing lookup needs no SID bank
       if (racing)
         found.push_back('{busy, 2'(BUSY_LANE)});

@@ -170,8 +170,11 @@
         results_by_flag[8]++;
       if (seen.flags[FLAG_BUSY])
         busy_edges[pipe].push_back(edge_number);
-      if (edge_number >= window_start && edge_number <= window_end)
+      if (edge_number >= window_start && edge_number <= window_end) begin
         window_results++;
+        if ((seen.flags & 8'hFB) == 0)
+          window_forwarded++;
+      end
     endfunction
 
     static function automatic void core_sample(longint edge_number);
@@ -617,7 +620,7 @@
     endfunction
 
     // A SID beat for a normal write, with junk where the check bits go
-    static function automatic logic [63:0] random_sid_beat(int valid_percent = 93);
+    static function automatic logic [63:0] random_sid_beat(int valid_percent = 97);
       return {6'(random_word()), random_sid_data(valid_percent), 6'(random_word()), random_sid_data(valid_percent)};
     endfunction
 
@@ -632,7 +635,7 @@
 
     static function automatic logic [63:0] random_neighbor_beat(int valid_percent = 97);
       int size;
-      size = chance(85) ? random_between(1024, 2047) : random_between(0, 1023);
+      size = chance(95) ? random_between(1024, 2047) : random_between(0, 1023);
       return {32'h0, neighbor_entry(chance(valid_percent), size, random_between(0, 20'hFF000))};
     endfunction
 
@@ -652,11 +655,6 @@
       end
     endfunction
 
-    // Starts that lead into SID words that the base tables load
-    static function automatic int algorithm_start(int algorithm);
-      return algorithm == 1 ? 512 : algorithm == 2 ? 960 : 0;
-    endfunction
-
     static function automatic void base_ranges();
       foreach (range_plan[i]) begin
         range_plan[i] = '0;
@@ -671,14 +669,17 @@
       plan_range(6, range_word(0, 60000, 60100, 0, 1), range_word(1, 60000, 60015, 700, 1));
       plan_range(7, range_word(1, 0, 15, 700, 1), range_word(1, 0, 15, 702, 1));
       plan_range(8, range_word(1, 20'hFFFF0, 20'hFFFFF, 1000, 3), range_word(1, 20'hFFFF0, 20'hFFFFF, 1008, 3));
-      // Every other entry holds 16 labels of its own, so that lookups reach every entry
-      // The alternate of such an entry has the other value in both algorithm bits
+      // Every other entry holds 16 labels of its own, so that lookups reach every
+      // entry, and the index passes 1023 within them. Its alternate has the other
+      // value in both algorithm bits and passes 1023 four labels earlier.
       for (int e = 9; e < 64; e++)
-        plan_range(e, range_word(1, 200000 + 16 * e, 200000 + 16 * e + 15, algorithm_start(e % 4), e % 4),
-                   range_word(1, 200000 + 16 * e, 200000 + 16 * e + 15, algorithm_start(3 - e % 4) + 2, 3 - e % 4));
+        plan_range(e, range_word(1, 200000 + 16 * e, 200000 + 16 * e + 15, 1016, e % 4),
+                   range_word(1, 200000 + 16 * e, 200000 + 16 * e + 15, 1012, 3 - e % 4));
     endfunction
 
-    static function automatic void base_pool(int miss_percent);
+    // Labels of the base ranges, without those past index 1023 unless asked, and a
+    // share of labels that no range holds
+    static function automatic void base_pool(int miss_percent, bit past_limit = 1);
       label_pool = {};
       for (int e = 0; e < range_entries; e++)
         for (int i = 0; i < 2; i++) begin
@@ -686,7 +687,8 @@
           word = i == 0 ? range_plan[e] : range_alternate[e];
           if (word[39:20] >= word[19:0])
             for (int label = int'(word[19:0]); label <= int'(word[39:20]); label++)
-              label_pool.push_back(20'(label));
+              if (past_limit || label - int'(word[19:0]) + int'(word[49:40]) <= 1023)
+                label_pool.push_back(20'(label));
         end
       repeat (label_pool.size() * miss_percent / 100)
         label_pool.push_back(20'(random_between(100000, 20'hFFF00)));

@@ -198,6 +198,7 @@ module psr_top_tb;
   longint   window_start = -1;
   longint   window_end = -1;
   longint   window_results = 0;
+  longint   window_forwarded = 0;
   longint   busy_edges[4][$];
   result_t  last_result[4] = '{default: '0};
   commit_t  commit_queue[$];

@@ -43,7 +43,7 @@
         cfg_sync();
       end
 
-      base_pool(3);
+      base_pool(3, 0);
       lookups_on(100);
       wait_core(200);
       first_edge = core_edge + 20;
@@ -52,7 +52,8 @@
       window_results = 0;
       wait_core(int'(window_end - core_edge) + 2);
       figure = real'(window_results) / 4000.0;
-      case_note("WORKLOAD", $sformatf("%0d results in the 4000 cycles from core edge %0d on all four pipes", window_results, first_edge));
+      case_note("WORKLOAD", $sformatf("%0d results in the 4000 cycles from core edge %0d on all four pipes, %0d of them forwardable",
+                                      window_results, first_edge, window_forwarded));
       $display("FIGURE resolutions_per_cycle %0.4f", figure);
       $display("FIGURE workload_from_ns %0.1f", real'(window_start) * core_period);
       $display("FIGURE workload_to_ns %0.1f", real'(window_end) * core_period);
@@ -701,14 +702,13 @@
     endfunction
 
     // R2 and RA-1: a range write around lookups that hit the entry
-    static task automatic race_case(string name, logic [63:0] before_word, logic [63:0] after_word, int busy_wanted, int entry = 5);
+    static task automatic race_case(string name, logic [63:0] old_word, logic [63:0] new_word, int busy_wanted, int entry = 5);
       result_t old_result[4];
       result_t new_result[4];
-      int before_busy[4];
       result_t seen;
-      int state;
+      bit changed;
       int busy_count;
-      send(make_write(RANGE, entry, {before_word}));
+      send(make_write(RANGE, entry, {old_word}));
       cfg_sync();
       fixed_hash = 16'h1234;
       label_pool = {20'd16500};
@@ -719,23 +719,25 @@
       lookups_on(100);
       wait_core(LATENCY + 5);
       race_tracing = 1;
-      send(make_write(RANGE, entry, {after_word}));
+      send(make_write(RANGE, entry, {new_word}));
       cfg_sync();
       race_tracing = 0;
+
+      // Old results, then at most one busy, then new results, in each lane
       for (int pipe = 0; pipe < 4; pipe++) begin
         new_result[pipe] = model.expected(pipe, 16500, 16'h1234, 0);
-        state = 0;
+        changed = 0;
         busy_count = 0;
         foreach (race_trace[pipe][i]) begin
           seen = race_trace[pipe][i];
           seen.tag = 0;
           if (seen.flags[FLAG_BUSY]) begin
             busy_count++;
-            state = 2;
-          end else if (seen === old_result[pipe] && state == 0) begin
-            state = 0;
+            changed = 1;
+          end else if (seen === old_result[pipe] && !changed) begin
+            continue;
           end else if (seen === new_result[pipe]) begin
-            state = 2;
+            changed = 1;
           end else begin
             report($sformatf("%s lane %0d: result %0d of the trace %s is neither the old nor the new entry's in order", name, pipe, i,
                              result_text(seen)));
