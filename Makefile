@@ -24,6 +24,12 @@ help:
 	@echo "make psr_lane-floorplan   outline, macros, pins, scan flops, taps and grid (2_floorplan.odb)"
 	@echo "make psr_lane-place       placement, scan chains and the placed timing report (3_place.odb)"
 	@echo "make psr_lane-image       picture of the placed lane"
+	@echo "make psr_lane-cts         clock tree and timing repair on it (4_cts.odb)"
+	@echo "make psr_lane-route       global route, detailed route and filler cells (5_route.odb)"
+	@echo "make psr_lane-final       final database and GDS (6_final.odb, 6_final.gds)"
+	@echo "make psr_lane-views       LEF, Liberty a corner, netlist, SPEF and SDC for the top"
+	@echo "make psr_lane-signoff     sign-off of the lane, into build/signoff/psr_lane"
+	@echo "make psr_lane-routed-image picture of the routed lane"
 	@echo "make ci                   the lane through placement, with every flow check"
 	@echo "make clean-psr_lane       remove the lane's build folder"
 	@echo "FLOW_VARIANT=NAME keeps a trial apart; any VAR=VALUE on the command line reaches ORFS and its stamps."
@@ -52,7 +58,7 @@ define level
 $(1)_results := $(BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
 $(1)_reports := $(BUILD)/$(1)/reports/asap7/$(1)/$(FLOW_VARIANT)
 $(1)_stamps := $(BUILD)/$(1)/stamps/$(FLOW_VARIANT)
-$(1)_lib := $(filter-out flow/lib/check_% flow/lib/report_% flow/lib/save_%,$(wildcard flow/lib/*.tcl))
+$(1)_lib := $(filter-out flow/lib/check_% flow/lib/report_% flow/lib/save_% $(backend_lib),$(wildcard flow/lib/*.tcl))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-image clean-$(1)
 $(1)-synth: $$($(1)_results)/1_synth.odb
@@ -91,15 +97,79 @@ clean-$(1):
 	rm -rf $(BUILD)/$(1)
 endef
 
+# Library scripts of the stages after placement, kept out of the earlier stamps
+backend_lib = flow/lib/clock_% flow/lib/write_%
+
+# backend LEVEL: clock tree, routing, final database, GDS and views of a level
+# whose placement the level macro builds. The level's fragment may set
+# LEVEL_cts_inputs, LEVEL_route_inputs and LEVEL_final_inputs.
+define backend
+$(1)_views := $(BUILD)/$(1)/views/$(FLOW_VARIANT)
+$(1)_view_files := $$(addprefix $$($(1)_views)/$(1),.lef .v .sdc \
+  $$(foreach corner,slow typical fast,_$$(corner).lib _$$(corner).spef))
+$(1)_late_lib := $(sort $(wildcard flow/lib/clock_*.tcl))
+
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-views $(1)-signoff $(1)-routed-image
+$(1)-cts: $$($(1)_results)/4_cts.odb
+$(1)-route: $$($(1)_results)/5_route.odb
+$(1)-final: $$($(1)_results)/6_final.odb $$($(1)_results)/6_final.gds
+$(1)-views: $$($(1)_view_files)
+
+$$($(1)_stamps)/cts: $$($(1)_stamps)/place FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_late_lib) $$($(1)_cts_inputs))
+
+$$($(1)_stamps)/route: $$($(1)_stamps)/cts FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_route_inputs))
+
+$$($(1)_stamps)/final: $$($(1)_stamps)/route FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_final_inputs))
+
+$$($(1)_stamps)/views: $$($(1)_stamps)/final FORCE
+	@$$(call stamp,$$@,$$< flow/lib/write_views.tcl)
+
+$$($(1)_results)/4_cts.odb: $$($(1)_stamps)/cts $$($(1)_results)/3_place.odb
+	$$(call orfs,$(1),clean_cts do-cts)
+	$$(call orfs,$(1),run RUN_SCRIPT=flow/lib/report_stage.tcl RUN_LOG_NAME_STEM=4_cts_report \
+	  STAGE_DATABASE=4_cts.odb STAGE_PARASITICS=placement)
+
+$$($(1)_results)/5_route.odb: $$($(1)_stamps)/route $$($(1)_results)/4_cts.odb
+	$$(call orfs,$(1),clean_route do-route)
+	$$(call orfs,$(1),run RUN_SCRIPT=flow/lib/report_stage.tcl RUN_LOG_NAME_STEM=5_route_report \
+	  STAGE_DATABASE=5_route.odb STAGE_PARASITICS=extracted)
+
+$$($(1)_results)/6_final.odb $$($(1)_results)/6_final.gds &: $$($(1)_stamps)/final $$($(1)_results)/5_route.odb
+	rm -f $$($(1)_results)/6_*
+	$$(call orfs,$(1),do-finish do-gds)
+
+# One session a corner: with several corners loaded, the fast view would get
+# the slow corner's clock-to-output.
+$$($(1)_view_files) &: $$($(1)_stamps)/views $$($(1)_results)/6_final.odb
+	$$(foreach corner,slow typical fast,$$(call orfs,$(1),run RUN_SCRIPT=flow/lib/write_views.tcl \
+	  RUN_LOG_NAME_STEM=6_views_$$(corner) VIEW_CORNER=$$(corner) VIEWS_DIR=$$($(1)_views)) &&) true
+
+$(1)-signoff: $$($(1)_results)/6_final.odb $$($(1)_results)/6_final.gds
+	signoff run signoff/$(1).toml -j $(NUM_CORES)
+
+$(1)-routed-image: $$($(1)_results)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1),run RUN_SCRIPT=flow/lib/save_image.tcl \
+	  RUN_LOG_NAME_STEM=6_routed_image IMAGE_DATABASE=6_final.odb IMAGE_FILE=runs/$(1)_routed.png)
+	magick runs/$(1)_routed.png -colors 8 runs/$(1)_routed.png
+endef
+
 # Lane
 psr_lane_synth_inputs = $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv constraints/psr_lane.*))
 psr_lane_floorplan_inputs = flow/psr_lane/floorplan.mk $(sort $(wildcard flow/psr_lane/floorplan_*.tcl))
 psr_lane_place_inputs = flow/psr_lane/place.mk $(sort $(wildcard flow/psr_lane/place_*.tcl))
+psr_lane_cts_inputs = flow/psr_lane/cts.mk $(sort $(wildcard flow/psr_lane/cts_*.tcl))
+psr_lane_route_inputs = flow/psr_lane/route.mk
 $(eval $(call level,psr_lane))
+$(eval $(call backend,psr_lane))
 
 # CI runs the lane through placement
-# Landing checks (flow/ci.mk)
-include flow/ci.mk
 
 # Top
 include flow/psr_top/rules.mk
+
+# Landing checks (flow/ci.mk) and own checks (flow/checks.mk), after the levels
+include flow/ci.mk
+include flow/checks.mk

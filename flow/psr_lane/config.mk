@@ -29,3 +29,5 @@ export ABC_AREA = 0
 
 include flow/psr_lane/floorplan.mk
 include flow/psr_lane/place.mk
+include flow/psr_lane/cts.mk
+include flow/psr_lane/route.mk

@@ -1,0 +1,38 @@
+# psr_lane timing repair on the built tree
+source flow/lib/clock_tree.tcl
+
+# SRAM clocks
+# Each SRAM gets a buffer beside its clock pin, fed from the tree three stages
+# below the root, which clocks it about 35 ps ahead of the registers at SS.
+# That covers its 50 ps input hold without hold buffers and gives the read
+# paths the time. Hanging the SRAMs straight on the leaf nets instead put
+# 110 fF on some of them and their registers 150 ps late.
+attach_macro_clocks 3 BUFx12_ASAP7_75t_L
+
+# Port budgets against the built tree
+# The port delays read so far count from an ideal clock. We drop them and read
+# the SDC again, which now refers them to the register nearest the mean arrival.
+set ::clock_tree_built 1
+unset_input_delay [all_inputs]
+unset_output_delay [all_outputs]
+read_sdc $::env(LANE_SDC)
+estimate_parasitics -placement
+
+puts "Tree before repair"
+report_clock_latency -clocks core_clk
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "Tree after repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew -setup
+report_clock_skew -hold
