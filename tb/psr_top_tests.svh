@@ -59,6 +59,29 @@
       $display("FIGURE workload_to_ns %0.1f", real'(window_end) * core_period);
       assert (window_results == 16000)
         else report($sformatf("the workload window has %0d results, not 16000", window_results));
+
+      // RA-1 in every range entry: the entry is written again, unchanged, under
+      // full-rate lookups that hit it, and exactly one lookup per lane is busy
+      for (int e = 0; e < range_entries; e++) begin
+        int busy_before[4];
+        label_pool = {};
+        for (int label = int'(range_plan[e][19:0]); label <= int'(range_plan[e][39:20]); label++)
+          if (first_hit(20'(label)) == e)
+            label_pool.push_back(20'(label));
+        if (label_pool.size() == 0)
+          continue;
+        wait_core(LATENCY + 4);
+        for (int pipe = 0; pipe < 4; pipe++)
+          busy_before[pipe] = busy_total(pipe);
+        send(make_write(RANGE, e, {range_plan[e]}));
+        cfg_sync();
+        for (int pipe = 0; pipe < 4; pipe++)
+          assert (busy_total(pipe) - busy_before[pipe] == 1)
+            else report($sformatf("RA-1 entry %0d lane %0d: %0d busy lookups for a write of the entry, expected 1", e, pipe,
+                                  busy_total(pipe) - busy_before[pipe]));
+      end
+      case_note("RA-1-EVERY-ENTRY", $sformatf("each of the %0d range entries written again under full-rate lookups that hit it: one busy lookup per lane",
+                                              range_entries));
     endtask
 
     static function automatic bit reserved_word(int table_code, int address);
@@ -279,6 +302,7 @@
     endtask
 
     static task automatic test_busy();
+      logic [63:0] word;
       logic [63:0] words[$];
       cfg_packet packets[$];
       int addresses[$];
@@ -291,10 +315,24 @@
       for (int w = 0; w < 256; w++)
         words.push_back({6'h0, sid_data(1, ACTION_SWAP, (8 * w + 4) % 1024, 1), 6'h0, sid_data(1, ACTION_SWAP, (8 * w) % 1024, 1)});
       send(make_write(SID, 0, words));
+      // Words 512 to 543 take the busy cases' writes; no lookup reads them, and
+      // they hold planted errors (one flipped bit in each half of 512 to 519,
+      // two in 520 to 527), so that a busy lookup that went on to count the
+      // word that the write displaced shows in the ECC counters
       words = {};
-      for (int w = 512; w < 544; w++)
-        words.push_back(random_sid_beat());
-      send(make_write(SID, 512, words));
+      for (int w = 512; w < 544; w++) begin
+        word = sid_word(random_sid_beat());
+        if (w < 528) begin
+          word[random_below(32)] ^= 1'b1;
+          word[32 + random_below(32)] ^= 1'b1;
+        end
+        if (w >= 520 && w < 528) begin
+          word[(w * 7) % 32] ^= 1'b1;
+          word[32 + (w * 7 + 3) % 32] ^= 1'b1;
+        end
+        words.push_back(word);
+      end
+      send(make_write(SID, 512, words, OP_RAW_WRITE));
       addresses = {};
       for (int i = 0; i < 272; i++)
         addresses.push_back(i);
