@@ -2,7 +2,7 @@
 # placement with the flow's own checks, early sign-off of both levels, and
 # the floorplan and scan targets of the placed lane
 
-SIGNOFF_CORES ?= $(NUM_CORES)
+SIGNOFF_CORES ?= 4
 ci_out := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-early ci-floorplan
