@@ -60,10 +60,10 @@
       assert (window_results == 16000)
         else report($sformatf("the workload window has %0d results, not 16000", window_results));
 
-      // RA-1 in every range entry: the entry is written again, unchanged, under
-      // full-rate lookups that hit it, and exactly one lookup per lane is busy
+      // RA-1 in every range entry: under full-rate lookups that hit it, the entry's
+      // valid bit is cleared, which makes exactly one lookup per lane busy, and set
+      // again, which makes none busy, since the lookup that raced saw no hit
       for (int e = 0; e < range_entries; e++) begin
-        int busy_before[4];
         label_pool = {};
         for (int label = int'(range_plan[e][19:0]); label <= int'(range_plan[e][39:20]); label++)
           if (first_hit(20'(label)) == e)
@@ -71,17 +71,23 @@
         if (label_pool.size() == 0)
           continue;
         wait_core(LATENCY + 4);
-        for (int pipe = 0; pipe < 4; pipe++)
-          busy_before[pipe] = busy_total(pipe);
-        send(make_write(RANGE, e, {range_plan[e]}));
-        cfg_sync();
-        for (int pipe = 0; pipe < 4; pipe++)
-          assert (busy_total(pipe) - busy_before[pipe] == 1)
-            else report($sformatf("RA-1 entry %0d lane %0d: %0d busy lookups for a write of the entry, expected 1", e, pipe,
-                                  busy_total(pipe) - busy_before[pipe]));
+        entry_race(e, {1'b0, range_plan[e][62:0]}, 1);
+        entry_race(e, range_plan[e], 0);
       end
-      case_note("RA-1-EVERY-ENTRY", $sformatf("each of the %0d range entries written again under full-rate lookups that hit it: one busy lookup per lane",
+      case_note("RA-1-EVERY-ENTRY", $sformatf("each of the %0d range entries cleared and set again under full-rate lookups that hit it: one busy lookup per lane, then none",
                                               range_entries));
+    endtask
+
+    static task automatic entry_race(int entry, logic [63:0] word, int busy_wanted);
+      int busy_before[4];
+      for (int pipe = 0; pipe < 4; pipe++)
+        busy_before[pipe] = busy_total(pipe);
+      send(make_write(RANGE, entry, {word}));
+      cfg_sync();
+      for (int pipe = 0; pipe < 4; pipe++)
+        assert (busy_total(pipe) - busy_before[pipe] == busy_wanted)
+          else report($sformatf("RA-1 entry %0d lane %0d: %0d busy lookups for a write of the entry, expected %0d", entry, pipe,
+                                busy_total(pipe) - busy_before[pipe], busy_wanted));
     endtask
 
     static function automatic bit reserved_word(int table_code, int address);
@@ -255,11 +261,11 @@
       return word[63] && word[19:0] <= label && label <= word[39:20];
     endfunction
 
-    // Configuration at full lookup rate on one bank
-    // The slot is taken in the 17th cycle after the lane or neighbor table receives
-    // the command, and no earlier than the core edge after its last beat was taken, so
-    // a busy result leaves at least soonest cycles after that edge (24 for a SID bank,
-    // 20 for a member bank, 18 for a neighbor table, from their pipeline stages).
+    // Configuration at full lookup rate on one bank. The slot is taken in the 17th
+    // cycle after the lane or neighbor table receives the command, which is no
+    // earlier than the core edge after its last beat was taken, so a busy result
+    // leaves at least soonest cycles after that edge (24 for a SID bank, 20 for a
+    // member bank, 18 for a neighbor table, from their pipeline stages).
     static task automatic busy_phase(string name, cfg_packet packets[$], int expected[4], int soonest);
       int busy_before[4];
       int gap;
@@ -994,7 +1000,7 @@
       end
     endtask
 
-    // The reset in a case starts once the reset of the previous case is over
+    // A read offered once the ports have stopped, to be taken in the first cycle that cfg_in_ready is high
     static task automatic offer_during_reset(cfg_packet packet);
       while (core_rst_n && cfg_rst_n)
         #(0.1);
