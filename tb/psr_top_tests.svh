@@ -60,9 +60,10 @@
       assert (window_results == 16000)
         else report($sformatf("the workload window has %0d results, not 16000", window_results));
 
-      // RA-1 in every range entry: under full-rate lookups that hit it, the entry's
-      // valid bit is cleared, which makes exactly one lookup per lane busy, and set
-      // again, which makes none busy, since the lookup that raced saw no hit
+      // RA-1 in every range entry: under full-rate lookups that hit it, the entry
+      // moves to a label that nothing looks up, which makes exactly one lookup per
+      // lane busy, and moves back, which makes none busy, since the lookup that
+      // raced saw no hit
       for (int e = 0; e < range_entries; e++) begin
         label_pool = {};
         for (int label = int'(range_plan[e][19:0]); label <= int'(range_plan[e][39:20]); label++)
@@ -71,10 +72,10 @@
         if (label_pool.size() == 0)
           continue;
         wait_core(LATENCY + 4);
-        entry_race(e, {1'b0, range_plan[e][62:0]}, 1);
+        entry_race(e, {range_plan[e][63:40], 20'hEFFFF, 20'hEFFFF}, 1);
         entry_race(e, range_plan[e], 0);
       end
-      case_note("RA-1-EVERY-ENTRY", $sformatf("each of the %0d range entries cleared and set again under full-rate lookups that hit it: one busy lookup per lane, then none",
+      case_note("RA-1-EVERY-ENTRY", $sformatf("each of the %0d range entries moved away and back under full-rate lookups that hit it: one busy lookup per lane, then none",
                                               range_entries));
     endtask
 
