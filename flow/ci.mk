@@ -9,8 +9,8 @@ ci_out := $(BUILD)/ci
 ci: ci-function ci-early ci-floorplan
 
 ci-function:
-	signoff run signoff/psr_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(ci_out)/psr_top.function
-	signoff run signoff/psr_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(ci_out)/psr_lane.function
+	signoff run signoff/psr_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(ci_out)/psr_top.function
+	signoff run signoff/psr_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(ci_out)/psr_lane.function
 
 ci-early: psr_lane-place psr_top-synth
 	signoff run signoff/psr_lane.toml --early $(psr_lane_results)/3_place.odb -j $(SIGNOFF_CORES) --out $(ci_out)/psr_lane.early
