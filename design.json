@@ -28,7 +28,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/psr_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "psr_lane"],
   "platform": "asap7",
   "flow": {"config": "flow/psr_top/config.mk", "sdc": ["constraints/psr_top.func.sdc"]},
   "goal": {"figure": "resolutions_per_ns", "claimed": null},
