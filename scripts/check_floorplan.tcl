@@ -361,14 +361,9 @@ proc is_pass_through { inst } {
 # or to an output port or a block's scan input
 proc chain_next { net } {
   set frontier [list $net]
-  for { set depth 0 } { $depth < 8 && [llength $frontier] } { incr depth } {
+  for { set depth 0 } { $depth < 32 && [llength $frontier] } { incr depth } {
     set next {}
     foreach current $frontier {
-      foreach bterm [$current getBTerms] {
-        if { [$bterm getIoType] eq "OUTPUT" } {
-          return [list port [$bterm getName]]
-        }
-      }
       foreach iterm [$current getITerms] {
         if { [$iterm isOutputSignal] } {
           continue
@@ -381,7 +376,15 @@ proc chain_next { net } {
         if { [[$inst getMaster] isBlock] && [string match scan_in* $pin] } {
           return [list block $iterm]
         }
-        if { [is_pass_through $inst] } {
+      }
+      foreach bterm [$current getBTerms] {
+        if { [$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]] } {
+          return [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isOutputSignal] && [is_pass_through $inst] } {
           set output [driver_out $inst]
           if { $output ne "" } {
             lappend next $output
@@ -461,12 +464,32 @@ foreach {chain clock} $target(chains) {
   }
   lappend lengths $length
 }
+# At the top, chains 0 to 15 run through the lanes: scan_in[4k+i] reaches
+# lane k's scan_in[i], and its scan_out[i] reaches scan_out[4k+i]
+if { $level eq "psr_top" } {
+  for { set chain 0 } { $chain < 16 } { incr chain } {
+    set lane u_lane[expr { $chain / 4 }]
+    set bit [expr { $chain % 4 }]
+    set step [chain_next [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    lassign $step kind what
+    if { $kind ne "block" || [[$what getInst] getName] ne $lane || [[$what getMTerm] getName] ne "scan_in\[$bit\]" } {
+      lappend chain_problems "scan_in\[$chain\] does not reach $lane/scan_in\[$bit\]"
+      continue
+    }
+    set out [[[$block findInst $lane] findITerm "scan_out\[$bit\]"] getNet]
+    set step [expr { $out == "NULL" ? {} : [chain_next $out] }]
+    if { $step ne [list port "scan_out\[$chain\]"] } {
+      lappend chain_problems "$lane/scan_out\[$bit\] does not reach scan_out\[$chain\]"
+    }
+  }
+}
+
 set missing [expr { [llength $scan_flops] - [dict size $on_chain] }]
 if { $missing } {
   lappend chain_problems "$missing scan flops on no chain"
 }
 result scan_chains [expr { ![llength $chain_problems] }] \
-  [expr { [llength $chain_problems] ? [join $chain_problems {; }] : "chains of $lengths flops, each in its clock domain" }]
+  [expr { [llength $chain_problems] ? [join $chain_problems {; }] : "chains of $lengths flops, each in its clock domain[expr { $level eq {psr_top} ? {, and 16 lane chains joined to their ports} : {} }]" }]
 
 if { $failures } {
   puts "FLOORPLAN FAIL ($failures checks failed)"

@@ -1,0 +1,103 @@
+Runs
+====
+
+One row for each run that reached a stage and decided something. Slack is
+the worst at the slow corner (SS, 0.63 V, 100 C) unless marked, TNS is the
+total negative setup slack, and area is the standard-cell area without the
+SRAMs. Placement figures use ideal clocks and placement parasitics. A dash
+means the stage did not give the figure. Each run has a record beside this
+page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Trial synthesis at 16, 32 and 48 range entries
+     - lane
+     - placement
+     - +54.3, +58.8, +35.3
+     - 0
+     - –
+     - –
+     - –
+     - –
+     - *Lane through placement*
+   * - Lane, 48 entries, commit f5c857a
+     - lane
+     - placement
+     - +35.3
+     - 0
+     - –
+     - –
+     - –
+     - 3,337
+     - *Lane through placement*
+   * - Lane flow checks on planted faults
+     - lane
+     - placement
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - *Lane flow checks on bad inputs*
+   * - Lane after the range table fix, commit 585bf65
+     - lane
+     - placement
+     - -14.9
+     - –
+     - –
+     - –
+     - –
+     - –
+     - *Lane clock tree and repair*
+   * - Lane tree, SRAMs on the leaf nets
+     - lane
+     - clock tree
+     - +6.9
+     - –
+     - -74.1 (FF)
+     - –
+     - –
+     - 3,893
+     - *Lane clock tree and repair*
+   * - Lane tree, a buffer for each SRAM
+     - lane
+     - clock tree
+     - +9.8
+     - 0
+     - +12.7 (FF)
+     - –
+     - –
+     - 3,885
+     - *Lane clock tree and repair*
+   * - Top, lane views from the placed lane, commit 8ce09d9
+     - top
+     - placement
+     - +6.9
+     - 0
+     - –
+     - –
+     - –
+     - 1,181
+     - *Top flow checks on bad inputs*
+   * - Top grid against a drop estimate
+     - top
+     - placement
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - *Top power grid against a drop estimate*
