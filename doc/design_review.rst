@@ -11,9 +11,10 @@ specification was written, and each is fixed in *Navarrete-PSR interface*.
 Any later change to the architecture is reviewed the same way and adds its
 rows here.
 
-Bench cases R1 to R7 and RA-1 to RA-4 carry their row's name and print it when
-they run. None of the covering tests or runs exists yet. Each is marked
-planned, and no result is claimed here.
+Bench cases R1 to R7 and RA-1 to RA-4 carry their row's name and print a
+``CASE`` line when they run. Every bench run named below passed on the RTL of
+commit f2c6a2d, in the function sign-off of both levels. Rows whose covering
+run has not been made yet say so.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,7 @@ planned, and no result is claimed here.
        removes one register. Latency is *n* + 11 and the twelfth cycle is in
        reserve.
      - Bench case R1, an assertion in every run that each result leaves
-       exactly 11 cycles after its lookup (planned).
+       exactly 11 cycles after its lookup, in every run.
    * - R2
      - Entry 5 holds 16,000 to 16,999 with start 0, and label 16,500 hits it in
        the compare. A write moves the entry to base 20,000 with start 200
@@ -42,8 +43,8 @@ planned, and no result is claimed here.
      - serious
      - A lookup whose compare saw the old entry and whose select sees the new
        one returns busy. The cycle in which it applies was corrected by RA-1.
-     - Bench case R2, a range write in each cycle around a hitting lookup
-       (planned).
+     - Bench cases R2, R2-BOTH-HIT, R2-NEW-HIT, R2-SAME and R2-LOWER, run
+       ``test=race``.
    * - R3
      - The macros have no bit mask. Writing SID index 37 alone, with the other
        half of its word at 0, overwrote index 36 with an all-zero entry, a
@@ -52,7 +53,8 @@ planned, and no result is claimed here.
      - Every table write is a whole word (two SID entries or four member
        slots), and the interface says so.
      - Bench case R3, one word written and both halves and all four slots
-       read back, with lookups on the neighboring entry (planned).
+       read back, with lookups on the neighboring entry, run
+       ``test=extremes``.
    * - R4
      - The lane's 2-bit action had no explicit-null code. The top could not
        form IPv4 explicit null (label 0) or tell it from IPv6 explicit null
@@ -60,7 +62,8 @@ planned, and no result is claimed here.
      - serious
      - Four action codes: swap, pop, IPv4 explicit null and IPv6 explicit
        null.
-     - Bench case R4, one lookup for each action code (planned).
+     - Bench case R4, one lookup for each action code, run
+       ``test=extremes``.
    * - R5
      - Sums at the table limits wrapped silently. A range of 16,000 to 16,999
        with start 100 gave label 16,950 the index 1,050, read as 26. A member
@@ -69,7 +72,7 @@ planned, and no result is claimed here.
      - minor
      - Each carry is flagged at lookup (no range match, member invalid,
        outside the block), and the interface states the configuration rule.
-     - Bench case R5, lookups at each limit (planned).
+     - Bench case R5, lookups at each limit, run ``test=extremes``.
    * - R6
      - With a 16-entry FIFO at write pointer 13 and read pointer 11,
        ``cfg_rst_n`` alone cleared only the write side, and the core side read
@@ -81,7 +84,9 @@ planned, and no result is claimed here.
        left reset. The interface gives the minimum reset length in both
        clocks.
      - Bench case R6, each reset alone at its minimum length in each cycle of
-       a FIFO transfer, then the first access after it (planned).
+       a FIFO transfer, then the first access after it (R6-CORE, R6-CFG and
+       R6-BOTH, each on the input and the output FIFO), run
+       ``test=reset_fifo``.
    * - R7
      - With every write waiting 16 cycles at full lookup rate, a core reset
        after the second neighbor table was written left tables 0 and 1 new and
@@ -90,7 +95,7 @@ planned, and no result is claimed here.
      - The host must reload every table after a core reset. The range valid
        bits clear, and no lookup resolves until then.
      - Bench case R7, a core reset in mid-broadcast, with every lookup
-       returning no range match until the reload (planned).
+       returning no range match until the reload, run ``test=reset_cut``.
    * - R8
      - The strip averages 2 W/mm2, but the lanes carry about 275 mW in
        0.088 mm2, or 3.1 W/mm2. With one feed point per bump and bumps 50 um
@@ -99,7 +104,9 @@ planned, and no result is claimed here.
      - Each rail's bumps are about 35 um apart over the lanes, each bump is fed
        across its pad, and the 3% is shared as 2.2% in the top and 0.8% in
        the lane.
-     - The ir check at both levels in the first full sign-off run (planned).
+     - The ir check at both levels in the first full sign-off run, not made
+       yet. A drop estimate on the placed top is recorded in *Top power grid
+       against a drop estimate*; it is not the sign-off figure.
    * - R9
      - Four 2:1 lanes at 52% make a strip 893 um wide. At 6:1 its band is
        35 um high, less than the 42 um neighbor SRAM.
@@ -107,16 +114,18 @@ planned, and no result is claimed here.
      - Lanes of 2.2:1 (221 x 100 um core), a 46 um band and a strip of about
        930 x 156 um, with the reason in *Navarrete-PSR specification*,
        section Floorplan.
-     - The project's floorplan check of aspect ratio, utilization and
-       channels (planned).
+     - The project's floorplan check (``scripts/check_floorplan.tcl``), which
+       passed on the placed lane (2.23:1, 54%) and the placed top (6.09:1,
+       channels of 10.04 um).
    * - R10
      - The top had no rows above the lanes for its lookup port buffers. The
        buffers for lanes 1 and 2 would have stood in the channels, up to
        112 um from their ports.
      - minor
      - A 5 um strip of rows above the lanes.
-     - The placed top's port buffer locations and the lookup input timing in
-       the first full run (planned).
+     - The lookup input timing of the placed top, which met the 377 ps
+       budget at placement (top worst slack +6.9 ps, ideal clocks); the
+       routed figure is not made yet.
    * - R11
      - The reserved east band had no clock leaf. A revision B register for
        pipe 2 would have needed a new clock cell, which the frozen tree does
@@ -125,7 +134,7 @@ planned, and no result is claimed here.
      - Pipe 3's result registers stand at the east end of the band. Pipe 2's
        longest result net is estimated at about 330 ps of the 443 ps left at
        472 ps, so no register is planned.
-     - The revision B ECO run and its timing report (planned).
+     - The revision B ECO run and its timing report, not made yet.
    * - RA-1
      - Entry 0 holds 16,000 to 16,999 with start 0. A write in cycle *t* moves
        it to 15,000 to 15,999, and its flops change at the end of *t*.
@@ -137,8 +146,8 @@ planned, and no result is claimed here.
      - serious
      - The written-entry mask is registered with the write. The lookup in
        select in the next cycle whose hit vector holds the entry returns busy.
-     - Bench case RA-1, a write in each cycle around a hitting lookup
-       (planned).
+     - Bench cases RA-1, RA-1-SPARSE and RA-1-EVERY-ENTRY, runs ``test=race``
+       and ``test=workload``.
    * - RA-2
      - After ``core_rst_n`` alone, the rest of a cut configuration packet was
        decoded as a new packet. A data beat read as a range-write header would
@@ -149,7 +158,7 @@ planned, and no result is claimed here.
        only by ``cfg_rst_n``. After a core reset the input beats through
        ``last`` are discarded, and a cut read-back packet is closed by the
        error beat ``0xF000_0000_0000_0000`` with ``last``.
-     - Bench case RA-2 (planned).
+     - Bench cases RA-2-INPUT and RA-2-OUTPUT, run ``test=reset_cut``.
    * - RA-3
      - ``cfg_rst_n`` alone could cut a broadcast after lane 0's copy was
        written. The four copies then differed, and no reload was required
@@ -158,7 +167,7 @@ planned, and no result is claimed here.
      - The broadcast stages, the lanes and the done tracking are reset only by
        ``core_rst_n``. A started word finishes in every copy, and the engine
        takes no new beat until all copies have answered.
-     - Bench case RA-3 (planned).
+     - Bench case RA-3, four trials, run ``test=reset_cut``.
    * - RA-4
      - ``cfg_in`` accepted beats while the engine behind it was already in
        reset. The core-side synchronizer acts within 1.9 ns, the ``cfg_clk``
@@ -170,4 +179,5 @@ planned, and no result is claimed here.
        after ``cfg_in_ready`` is low (at most 6 ns). The minimum reset length
        of 32 ns (16 ``cfg_clk`` and 34 ``core_clk`` cycles) includes this
        delay.
-     - Bench case RA-4 (planned).
+     - Bench case RA-4, a port monitor in every run and a stream case in run
+       ``test=reset_cut``.
