@@ -168,7 +168,7 @@ In functional mode ``scan_en`` must be held at 0.
      - Length
    * - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]``
      - lane *k*, ``core_clk``
-     - about 600 flops each (planned)
+     - 1,084 to 1,085 flops each at 48 range entries
    * - ``scan_in[17:16]``, ``scan_out[17:16]``
      - top, ``core_clk``
      - set at stitching

@@ -79,12 +79,19 @@ Range entries
 ~~~~~~~~~~~~~
 
 The number of range entries per lane, ``RANGE_ENTRIES``, moves the lane's size
-more than anything else. Each entry is 53 flops (valid, two 20-bit labels, a
-10-bit start index and a 2-bit algorithm) and two 20-bit compares. We plan 32
-entries, which is 1,696 flops and 64 compares per lane, and accept 16 to 48.
-The value will be chosen after trial synthesis of the compare and select
-alone, and recorded here with the run that decided it. The status word returns
-it to the host.
+more than anything else. Each entry holds a valid bit, two 20-bit labels,
+the 2-bit algorithm, the 10-bit difference of start index and base, and the
+21-bit last label that still gives an index of at most 1,023, so that the
+compare stage, not the index add, finds an index out of range. Each entry
+has two 20-bit compares and a third against its last label. We planned 32
+entries and accept 16 to 48.
+
+Trial synthesis put the lane at 9,649, 14,450 and 19,232 cells for 16, 32 and
+48 entries (flat Yosys to ASAP7 LVT), and the placed lane at 11,058, 16,254
+and 20,216 cells (*Lane through placement*). Every value is below the
+24,000-cell estimate, so we chose 48, the nearest. The lane stays about
+3,000 cells under the estimate, and nothing is added to reach it. The status
+word returns the value to the host.
 
 Pipeline
 --------
@@ -114,13 +121,13 @@ that revision B may need.
      - hit vector register
    * - 2
      - lane
-     - priority select of the lowest hit, one-hot mux of algorithm, base and
-       start, range write race check
+     - priority select of the lowest hit, one-hot mux of algorithm, offset
+       and the out-of-range bit, range write race check
      - selected entry register
    * - 3
      - lane
-     - index add and its range check, SID word address, bank decode,
-       arbitration with configuration
+     - 10-bit index add, SID word address, bank decode, arbitration with
+       configuration
      - the SID bank's own inputs
    * - 4
      - lane
@@ -398,7 +405,7 @@ domains.
    * - 4 in each lane, 16 in all
      - ``core_clk``
      - ``scan_in[4k+3:4k]``, ``scan_out[4k+3:4k]`` for lane *k*
-     - about 600 (planned, at 32 range entries)
+     - 1,084 to 1,085 at 48 range entries (placed lane)
    * - 2 in the top
      - ``core_clk``
      - ``scan_in[17:16]``, ``scan_out[17:16]``
@@ -409,7 +416,7 @@ domains.
      - set at stitching
 
 That makes 19 chains at the top's ports. The lane chains grow with
-``RANGE_ENTRIES``, by 53 flops per entry over the four chains. Clock gates are
+``RANGE_ENTRIES``, by about 77 flops per entry over the four chains. Clock gates are
 ICG cells behind ``psr_clock_gate``, and their test enable is ``scan_en``, so
 every gated clock runs during shift. We time two modes: ``func`` with
 ``scan_en`` held at 0, and ``shift`` with both clock ports at 10 ns and
@@ -602,8 +609,8 @@ The following rest on estimates and will be set again from the first runs:
   area. The strip's width and height, the spine width and the band's fill
   follow it.
 - The cell counts (24,000 per lane, 14,000 in the top) and the 0.13 um2 mean
-  cell area are estimates, and ``RANGE_ENTRIES`` stays at 32 until trial
-  synthesis.
+  cell area are estimates. The placed lane has 20,216 cells of 0.165 um2 on
+  average at 48 entries, and the placed top 7,537.
 - The logic power, the densities and the 35 um bump pitch rest on the power
   estimate above. The first full sign-off run's ir check at both levels
   confirms or resets them.
