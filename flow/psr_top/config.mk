@@ -8,9 +8,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = constraints/psr_top.func.sdc
 
 # Lane and SRAM views
-# psr_lane is a hardened block. Its abstract and timing views come from the
-# lane's own run, and its Liberty also makes it a black box in synthesis.
-LANE_VIEWS ?= build/psr_lane/results/asap7/psr_lane/base
+# psr_lane is a hardened block, and its Liberty also makes it a black box in
+# synthesis. flow/psr_top/rules.mk chooses the folder of its views.
+LANE_VIEWS ?= build/psr_top/lane_views/base
 export LANE_LEF = $(LANE_VIEWS)/psr_lane.lef
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(LANE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(LANE_VIEWS)/psr_lane_slow.lib

@@ -1,10 +1,21 @@
 # psr_top make rules, included by the root Makefile
 
 # Lane views
-# The top reads the lane as a hardened block. Until the lane's run writes its
-# own views, we write an abstract and a timing view a corner from its placed
-# database, so every top figure that rests on them is an estimate.
+# The top reads the lane as a hardened block. LANE_SOURCE=routed takes the
+# hand-off views that the lane's backend writes from its routed database.
+# The default writes an abstract and a timing view a corner from the lane's
+# placed database instead, so that the top can run before the lane is routed,
+# and every top figure that rests on those views is an estimate. Set it here
+# or in the environment: on make's command line it would enter the stamp of
+# every stage of both levels.
+LANE_SOURCE ?= placed
 LANE_VARIANT ?= base
+
+ifeq ($(LANE_SOURCE),routed)
+export LANE_VIEWS := $(psr_lane_views)
+psr_top_lane_views := $(LANE_VIEWS)/psr_lane.lef \
+  $(foreach corner,slow typical fast,$(LANE_VIEWS)/psr_lane_$(corner).lib)
+else
 psr_top_lane_database := $(BUILD)/psr_lane/results/asap7/psr_lane/$(LANE_VARIANT)/3_place.odb
 export LANE_VIEWS := $(BUILD)/psr_top/lane_views/$(LANE_VARIANT)
 psr_top_lane_views := $(LANE_VIEWS)/psr_lane.lef \
@@ -21,6 +32,7 @@ $(psr_top_lane_views) &: $(psr_top_lane_database) flow/psr_top/lane_views.tcl co
 	$(call lane_views,slow)
 	$(call lane_views,typical)
 	$(call lane_views,fast)
+endif
 
 .PHONY: psr_top-lane-views
 psr_top-lane-views: $(psr_top_lane_views)
