@@ -9,7 +9,9 @@ timing views that we write from the lane's placed database, so the lanes'
 arcs carry ideal clocks and placement parasitics. Every timing figure below
 rests on those views and is an estimate until the lane's routed views
 replace them. After one setup repair the top met the 943 ps clock at the
-slow corner with 86.2 ps to spare, with ideal clocks.
+slow corner with 86.2 ps to spare, with ideal clocks. A second run from the
+committed files of commit 4df6e4c, synthesis included, gave the same figures
+to the last digit.
 
 .. image:: psr_top_placed.png
 
