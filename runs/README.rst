@@ -91,6 +91,16 @@ page.
      - –
      - 1,181
      - *Top flow checks on bad inputs*
+   * - Top, stronger grid and one setup repair, commit 4df6e4c
+     - top
+     - placement
+     - +86.2
+     - 0
+     - –
+     - –
+     - –
+     - 1,193
+     - *Top through placement*
    * - Top grid against a drop estimate
      - top
      - placement

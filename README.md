@@ -13,7 +13,7 @@ all.
 ![Placed top, revision A](runs/psr_top_placed.png)
 
 The picture is the placed top of the run recorded in
-`runs/psr_top_checks.rst`, with the four lanes in a row over the band that
+`runs/psr_top_place.rst`, with the four lanes in a row over the band that
 holds the neighbor SRAMs.
 
 **Status: not signed off.** Both levels are placed at full size from the
@@ -25,15 +25,15 @@ items are listed under Status below and in `signoff/pending`.
 
 | Target (statement of work) | Measured | Run |
 |---|---|---|
-| Core clock 943 ps at SS, 0.63 V, 100 C | lane +35.3 ps at placement (ideal clocks), +9.8 ps after its clock tree; top +6.9 ps at placement | `runs/psr_lane_place.rst`, `runs/psr_lane_cts.rst`, `runs/psr_top_checks.rst` |
+| Core clock 943 ps at SS, 0.63 V, 100 C | lane +35.3 ps at placement (ideal clocks), +9.8 ps after its clock tree; top +86.2 ps at placement on views of the placed lane | `runs/psr_lane_place.rst`, `runs/psr_lane_cts.rst`, `runs/psr_top_place.rst` |
 | Placed timing within 5% of the period (issue target for placement, -47 ps) | met at both levels | as above |
 | Hold, uncertainty 8 ps | lane after its tree: +33.1 ps SS, +12.7 ps FF | `runs/psr_lane_cts.rst` |
 | Throughput one resolution per lane per cycle, 4.24 G/s | 4.0 resolutions per cycle over the workload's steady window, so 4.24 per ns | bench run `test=workload` in the function sign-off of commit f2c6a2d |
 | Request to result at most 12 cycles | 11 cycles, asserted on every result in every bench run | every bench run |
-| About 110,000 placed cells, 24,000 per lane, 14,000 top | lane 21,046 placed at `RANGE_ENTRIES` 48 (26,016 after the tree, with 3,966 hold buffers); top 7,537 placed; about 88,000 in all at placement, 0.80 of the estimate | `runs/psr_lane_cts.rst`, `scripts/check_vt_share.tcl` |
+| About 110,000 placed cells, 24,000 per lane, 14,000 top | lane 21,046 placed at `RANGE_ENTRIES` 48 (26,016 after the tree, with 3,966 hold buffers); top 7,705 placed; 91,889 in all at placement (four lanes at 21,046), 0.84 of the estimate | `runs/psr_lane_cts.rst`, `scripts/check_vt_share.tcl` |
 | 52 SRAM macros | 12 per lane, 4 in the top | floorplan check |
 | Clock insertion at most 595 ps, skew at most 100 ps | lane alone 250 ps mean, 44 ps skew at SS (placement parasitics); flat figure not measured yet | `runs/psr_lane_cts.rst` |
-| SLVT at most 32% of cells | lane 12.3%, top 3.3%, resolver 11.6% at placement | `scripts/check_vt_share.tcl` on the placed databases |
+| SLVT at most 32% of cells | lane 12.3%, top 3.1%, resolver 11.6% at placement | `scripts/check_vt_share.tcl` on the placed databases |
 | Top strip about 6:1, lanes about 2:1 (2.2:1 planned), 52% start | top 943.8 x 155.0 um core, 6.09:1; lane 221.1 x 99.4 um, 2.23:1, 54.4% | `scripts/check_floorplan.tcl` |
 | Channels between partitions at most 12 um | 10.04 um | `scripts/check_floorplan.tcl` |
 | Edges: lookups north, results south, configuration west | all 569 top signal pins and 246 lane pins on their planned edges | `scripts/check_floorplan.tcl` |
