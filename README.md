@@ -43,6 +43,9 @@ items are listed under Status below and in `signoff/pending`.
 | Revision B (472 ps budgets, pipes 2 and 3 east) | not started | – |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
+Each figure names the run that made it, and each run record names its
+commit. The landing checks (`.ci/run`) last passed on a clean checkout at
+commit 6bb92c0, in 19 min 43 s.
 
 ## Test command
 
