@@ -12,7 +12,7 @@ LANE_SOURCE ?= placed
 LANE_VARIANT ?= base
 
 ifeq ($(LANE_SOURCE),routed)
-export LANE_VIEWS := $(psr_lane_views)
+export LANE_VIEWS := $(BUILD)/psr_lane/views/$(LANE_VARIANT)
 psr_top_lane_views := $(LANE_VIEWS)/psr_lane.lef \
   $(foreach corner,slow typical fast,$(LANE_VIEWS)/psr_lane_$(corner).lib)
 else
