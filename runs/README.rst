@@ -81,6 +81,16 @@ page.
      - –
      - 3,885
      - *Lane clock tree and repair*
+   * - Lane detailed route after the second tree, commit b66708a
+     - lane
+     - detailed route
+     - –
+     - –
+     - –
+     - 0
+     - 0
+     - –
+     - router log only; no record yet
    * - Top, lane views from the placed lane, commit 8ce09d9
      - top
      - placement

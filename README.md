@@ -17,8 +17,9 @@ The picture is the placed top of the run recorded in
 holds the neighbor SRAMs.
 
 **Status: not signed off.** Both levels are placed at full size from the
-committed files and meet the clock at placement; the lane has its clock tree.
-Routing, GDS, the whole sign-off run and revision B are not done. The open
+committed files and meet the clock at placement. The lane has its clock tree
+and is routed with no router violation; its GDS, the top's tree and routing,
+the whole sign-off run and revision B are not done. The open
 items are listed under Status below and in `signoff/pending`.
 
 ## Targets and measured results
@@ -40,6 +41,7 @@ items are listed under Status below and in `signoff/pending`.
 | Layers: lane M1 to M6, top M1 to M7, power M8 and M9 | flow settings match the specification | `scripts/check_floorplan.tcl` |
 | Static IR drop at most 3% (2.2% top, 0.8% lane) | not measured by sign-off yet; an estimate on the placed top is in `runs/psr_top_grid.rst` | – |
 | Full scan, clock gating, modes func and shift | every flop a scan flop; 4 chains per lane, 19 at the top ports; 51 clock gates per lane; scan shift simulation passes through all 19 chains of the placed top | `scripts/scan_shift/run.sh` |
+| Lane routing on M2 to M6 | detailed route ended with 0 violations, 239,570 um of wire, 291,560 vias (116 min on 8 threads) | `make psr_lane-route`, log `5_2_route.log` of the lane's base run |
 | Revision B (472 ps budgets, pipes 2 and 3 east) | not started | – |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
