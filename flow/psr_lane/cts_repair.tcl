@@ -23,6 +23,15 @@ report_clock_latency -clocks core_clk
 report_worst_slack -max
 report_worst_slack -min
 
+# Scan enable tree
+# scan_en reaches every scan flop from its port. Port buffering and
+# repair_design both pass over a net that case analysis holds, and the
+# functional SDC holds scan_en at 0, so we lift it for one repair.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
 # Setup and hold at both corners
 repair_timing_helper
 detailed_placement

@@ -1,5 +1,7 @@
 # psr_lane routing
 
-# Global route stops on any overflow left after its congestion passes
+# Antennas
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# The platform has no antenna rules, and each check after the detailed router
+# took about 12 minutes here, so we keep only the final one.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
