@@ -106,7 +106,10 @@ proc scan_out_load { port buffer_master } {
   set inst [$driver getInst]
   if { [string match TIE* [[$inst getMaster] getName]] } {
     odb::dbInst_destroy $inst
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] scan_out_buffer_$port]
+    # The port's bus bit goes into the name without brackets, which SPEF
+    # readers would take for a bus of a lower level.
+    set name scan_out_buffer_[string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
     [$buffer findITerm Y] connect $net
     set bterm [$block findBTerm $port]
     set box [$bterm getBBox]
