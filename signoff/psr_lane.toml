@@ -30,6 +30,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches four chains by placement; the RTL ties scan_out low"
 
+# Flags that only the top sets
+[[allow]]
+what = "constant_output"
+names = ["member_flags[5]", "member_flags[6]"]
+reason = "neighbor invalid and outside the block are decided at the top, so the lane holds these two bits at 0 (interface specification, Lane ports)"
+
 # Electrical environment: the top's drivers and loads
 [[timing.port]]
 name = ["core_clk", "lookup*", "cfg_req_*", "core_rst_n", "scan_in*", "scan_en"]
