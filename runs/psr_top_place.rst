@@ -179,6 +179,54 @@ from ``logic_delay[6]``, keeps the reset's count of cycles and cuts the net
 to one lane's width. The translate stage's result register could also take
 its reset at its last gate rather than at the head of the logic cone.
 
+Against the lane's routed views
+-------------------------------
+
+Once the lane's own run had written its hand-off views from its routed
+database, we placed the top once more against them, at commit b66708a with
+``LANE_SOURCE=routed`` in the environment and ``FLOW_VARIANT=routedlane``.
+The lanes' arcs then carry the lane's clock tree and extracted wires. The
+top met the clock with more room, and the setup repair found nothing to do::
+
+   [INFO RSZ-0098] No setup violations found
+   setup_wns_ps 101.3
+   setup_tns_ps 0.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst endpoint
+     - Slack (ps)
+   * - ``scan_out*`` in functional mode (400 ps budget)
+     - ``scan_out[16]``
+     - 101.3
+   * - Core logic reset into the lanes
+     - ``u_lane3/core_rst_n``
+     - 173.6
+   * - Neighbor SRAM read to the result register (edge 10)
+     - ``u_translate3.result_flags[6]``
+     - 249.7
+   * - ``result*`` outputs (377 ps budget)
+     - ``result3_flags[7]``
+     - 317.3
+   * - Broadcast into the lanes
+     - ``u_lane1/cfg_req_data[57]``
+     - 394.5
+   * - Lane member outputs to the neighbor SRAMs (edge 9)
+     - ``u_translate3.u_sram.u_macro/addr_in[0]``
+     - 401.0
+   * - ``lookup*`` inputs into the lanes (377 ps budget)
+     - ``u_lane0/lookup_label[17]``
+     - 408.0
+
+The lane's routed view still gives its ``scan_en`` pin 5,262 fF of input
+capacitance, so the top's ``scan_en`` net drives about 21 pF into the four
+lanes. Functional timing does not see it, since ``scan_en`` is held at 0,
+but the slew on that net in shift mode is not checked yet, and the lane may
+need a buffer tree of its own behind the pin. The committed sign-off configuration still names the views
+written from the lane's placed database.
+
 Floorplan
 ---------
 
