@@ -81,16 +81,16 @@ page.
      - –
      - 3,885
      - *Lane clock tree and repair*
-   * - Lane detailed route after the second tree, commit b66708a
+   * - Lane routed and signed off once, flow of commit 0cb3bed
      - lane
-     - detailed route
-     - –
-     - –
-     - –
+     - sign-off (FAIL)
+     - +12.9
+     - 0
+     - +10.4 (FF)
      - 0
      - 0
-     - –
-     - router log only; no record yet
+     - 3,903
+     - *Lane routing*, *Lane sign-off, first whole run*
    * - Top, lane views from the placed lane, commit 8ce09d9
      - top
      - placement

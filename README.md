@@ -17,9 +17,13 @@ The picture is the placed top of the run recorded in
 holds the neighbor SRAMs.
 
 **Status: not signed off.** Both levels are placed at full size from the
-committed files and meet the clock at placement. The lane has its clock tree
-and is routed with no router violation; its GDS, the top's tree and routing,
-the whole sign-off run and revision B are not done. The open
+committed files and meet the clock at placement. The lane is routed, streamed
+to GDS and has had one whole sign-off run (`runs/psr_lane_signoff.rst`):
+timing, clocks, routing, DRC and LVS passed, and scan_en slew, parasitics on
+four scan output nets, power, IR drop and the figure record failed. They are
+listed in `signoff/pending`. The flow fixes for the first two are committed
+but the lane has not been routed again with them. The top's tree and routing,
+its sign-off run and revision B are not done. The open
 items are listed under Status below and in `signoff/pending`.
 
 ## Targets and measured results
@@ -39,15 +43,16 @@ items are listed under Status below and in `signoff/pending`.
 | Channels between partitions at most 12 um | 10.04 um | `scripts/check_floorplan.tcl` |
 | Edges: lookups north, results south, configuration west | all 569 top signal pins and 246 lane pins on their planned edges | `scripts/check_floorplan.tcl` |
 | Layers: lane M1 to M6, top M1 to M7, power M8 and M9 | flow settings match the specification | `scripts/check_floorplan.tcl` |
-| Static IR drop at most 3% (2.2% top, 0.8% lane) | not measured by sign-off yet; an estimate on the placed top is in `runs/psr_top_grid.rst` | – |
+| Static IR drop at most 3% (2.2% top, 0.8% lane) | not measured by sign-off yet (pending); the flow's own analysis of the routed lane read 1.42% VDD and 1.36% VSS at 84 mW, over the lane's 0.8%; a top estimate is in `runs/psr_top_grid.rst` | `runs/psr_lane_signoff.rst` |
 | Full scan, clock gating, modes func and shift | every flop a scan flop; 4 chains per lane, 19 at the top ports; 51 clock gates per lane; scan shift simulation passes through all 19 chains of the placed top | `scripts/scan_shift/run.sh` |
-| Lane routing on M2 to M6 | detailed route ended with 0 violations, 239,570 um of wire, 291,560 vias (116 min on 8 threads) | `make psr_lane-route`, log `5_2_route.log` of the lane's base run |
+| Lane routing on M2 to M6 | 0 global-route overflow, 0 router violations, 0 DRC markers beyond the stock ones, LVS passed | `runs/psr_lane_route.rst`, `runs/psr_lane_signoff.rst` |
+| Lane sign-off timing (extracted) | setup +12.9 ps SS; hold +29.2 SS / +18.3 TT / +10.4 FF ps; insertion 232 ps, skew 45 ps, clock pin slew 29.3 ps at TT | `runs/psr_lane_signoff.rst` |
 | Revision B (472 ps budgets, pipes 2 and 3 east) | not started | – |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
-commit 6bb92c0, in 19 min 43 s.
+commit 51ad37c, in 17 min 13 s.
 
 ## Test command
 
@@ -104,9 +109,18 @@ and 19 of 20 in control logic at the top, 100% at the lane), both levels
 placed at full size within the clock, the lane's clock tree.
 
 Open:
-- Routing, GDS and the hand-off views of both levels, and the whole sign-off
-  run of each; the flat timing, IR drop and clock figures that depend on
-  them.
+- The lane's pending items (`signoff/pending`), a new route with the
+  committed scan_en and naming fixes, and a lane grid that meets 0.8% drop.
+- The top's clock tree, routing, GDS and whole sign-off run, and the flat
+  timing and clock figures across both levels.
+- The top's placed slack swung between +76 and -46.8 ps over runs before one
+  setup repair was added after detailed placement. Every miss was on the
+  core logic reset, which one register at the west end drives 700 um along
+  the band (`runs/psr_top_place.rst`). A copy of the last reset delay
+  register for each lane would remove it and keep the cycle count; the RTL
+  has not been changed yet.
+- The lane's `scan_en` pin carries 5.26 pF in the routed view until the lane
+  is routed again with `scan_en` buffered.
 - `RANGE_ENTRIES` is at its largest accepted value, 48, and the lane is still
   under the 24,000-cell estimate (21,046 placed); nothing is added to reach
   the size.
