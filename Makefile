@@ -161,7 +161,7 @@ psr_lane_synth_inputs = $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv constrai
 psr_lane_floorplan_inputs = flow/psr_lane/floorplan.mk $(sort $(wildcard flow/psr_lane/floorplan_*.tcl))
 psr_lane_place_inputs = flow/psr_lane/place.mk $(sort $(wildcard flow/psr_lane/place_*.tcl))
 psr_lane_cts_inputs = flow/psr_lane/cts.mk $(sort $(wildcard flow/psr_lane/cts_*.tcl))
-psr_lane_route_inputs = flow/psr_lane/route.mk
+psr_lane_route_inputs = flow/psr_lane/route.mk $(sort $(wildcard flow/psr_lane/route_*.tcl))
 $(eval $(call level,psr_lane))
 $(eval $(call backend,psr_lane))
 
