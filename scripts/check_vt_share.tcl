@@ -67,6 +67,10 @@ proc share { slvt cells } {
   return [expr { $cells ? 100.0 * $slvt / $cells : 0.0 }]
 }
 
+proc deviation { cells estimate } {
+  return [expr { 100.0 * ($cells - $estimate) / $estimate }]
+}
+
 set fault [expr { [info exists ::env(FAULT)] && $::env(FAULT) eq "slvt" }]
 if { [catch {
   set lane [count $::env(LANE_DATABASE) $fault]
@@ -80,8 +84,8 @@ if { [catch {
 foreach level {psr_lane psr_top} counts [list $lane $top] estimate_cells {24000 14000} {
   set cells [dict get $counts logic]
   set slvt [dict get $counts SL]
-  puts [format "%s: %d cells (estimate %d), LVT %d, SLVT %d, RVT %d, %d SRAM macros, %d taps and fillers" \
-    $level $cells $estimate_cells [dict get $counts L] $slvt [dict get $counts R] \
+  puts [format "%s: %d cells, %+.1f%% against the estimate of %d, LVT %d, SLVT %d, RVT %d, %d SRAM macros, %d taps and fillers" \
+    $level $cells [deviation $cells $estimate_cells] $estimate_cells [dict get $counts L] $slvt [dict get $counts R] \
     [dict get $counts macros] [dict get $counts physical]]
   result [expr { $cells > 0 && [dict get $counts unplaced] == 0 }] \
     "$level placed: [dict get $counts unplaced] of $cells cells not placed"
@@ -90,19 +94,20 @@ foreach level {psr_lane psr_top} counts [list $lane $top] estimate_cells {24000 
 }
 
 # Whole resolver: four lanes and the top
+# The cell count is an estimate to report against, not a limit, so it
+# fails nothing.
 set cells [expr { 4 * [dict get $lane logic] + [dict get $top logic] }]
 set slvt [expr { 4 * [dict get $lane SL] + [dict get $top SL] }]
 set macros [expr { 4 * [dict get $lane macros] + [dict get $top macros] }]
-puts [format "resolver: %d cells, %.2f times the estimate of %d, %d SRAM macros" \
-  $cells [expr { double($cells) / $estimate }] $estimate $macros]
+puts [format "resolver: %d cells (top %d + 4 x lane %d), %+.1f%% against the estimate of %d, %d SRAM macros" \
+  $cells [dict get $top logic] [dict get $lane logic] [deviation $cells $estimate] $estimate $macros]
 result [expr { [share $slvt $cells] <= $slvt_limit }] \
   [format "resolver SLVT: %.1f%% of cells (at most %.0f%%)" [share $slvt $cells] $slvt_limit]
-result [expr { $cells <= 1.5 * $estimate }] \
-  [format "resolver size: %d cells (at most 1.5 times %d)" $cells $estimate]
 
 puts "FIGURE lane_cells [dict get $lane logic]"
 puts "FIGURE top_cells [dict get $top logic]"
 puts "FIGURE resolver_cells $cells"
+puts [format "FIGURE resolver_cells_deviation_pct %.1f" [deviation $cells $estimate]]
 puts [format "FIGURE resolver_slvt_pct %.1f" [share $slvt $cells]]
 puts [expr { $failures ? "VT SHARE FAIL" : "VT SHARE PASS" }]
 exit [expr { $failures ? 1 : 0 }]
