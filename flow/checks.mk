@@ -61,8 +61,10 @@ signoff:
 	LANE_SOURCE=routed $(MAKE) --no-print-directory -k signoff-psr_lane-verdict signoff-psr_top-verdict checks
 
 # signoff_run LEVEL: a whole run of the level's configuration, logged
+# SIGNOFF_OPTIONS is for a trial, such as --out to keep the level's folder.
+SIGNOFF_OPTIONS ?=
 signoff_run = mkdir -p $(CHECKS) && \
-  signoff run signoff/$(1).toml -j $(NUM_CORES) | tee $(CHECKS)/signoff_$(1).log; \
+  signoff run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_OPTIONS) | tee $(CHECKS)/signoff_$(1).log; \
   verdict=$$(tail -n 1 $(CHECKS)/signoff_$(1).log); \
   case "$$verdict" in "SIGNOFF PASS $(1):"*) ;; *) echo "$(1) is not signed off: $$verdict"; exit 1 ;; esac
 
