@@ -1,8 +1,7 @@
 #!/bin/sh
-# Flat timing of psr_top and its four lanes, both modes at SS and FF
+# Flat timing of psr_top and its four lanes, both modes at SS, TT and FF
 # Usage: scripts/check_flat_timing.sh TOP_DIR LANE_DIR WORK_DIR
-# TOP_DIR and LANE_DIR are the levels' sign-off folders, which hold
-# layout/final.v and parasitics/SS.spef and FF.spef.
+# TOP_DIR and LANE_DIR are the levels' sign-off folders.
 set -u
 top=$1
 lane=$2
@@ -10,11 +9,13 @@ work=$3
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 mkdir -p "$work"
 
+corners="SS TT FF"
 missing=""
-for file in "$top/layout/final.v" "$lane/layout/final.v" \
-    "$top/parasitics/SS.spef" "$top/parasitics/FF.spef" \
-    "$lane/parasitics/SS.spef" "$lane/parasitics/FF.spef"; do
-  [ -s "$file" ] || missing="$missing $file"
+for level in "$top" "$lane"; do
+  [ -s "$level/layout/final.v" ] || missing="$missing $level/layout/final.v"
+  for corner in $corners; do
+    [ -s "$level/parasitics/$corner.spef" ] || missing="$missing $level/parasitics/$corner.spef"
+  done
 done
 if [ -n "$missing" ]; then
   echo "FLAT TIMING FAIL: missing$missing"
@@ -22,7 +23,7 @@ if [ -n "$missing" ]; then
 fi
 
 failed=0
-for corner in SS FF; do
+for corner in $corners; do
   # Liberty of the corner
   # OpenSTA passes no rising edge through an ICG whose enable is held high,
   # as scan_en is in shift, while its clock arc has a when condition. We drop
@@ -55,7 +56,7 @@ for corner in SS FF; do
 done
 
 if [ $failed -ne 0 ]; then
-  echo "FLAT TIMING FAIL: $failed of 4 sessions"
+  echo "FLAT TIMING FAIL: $failed of 6 sessions"
   exit 1
 fi
 echo "FLAT TIMING PASS"

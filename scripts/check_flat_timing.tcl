@@ -5,7 +5,7 @@
 #   TOP_NETLIST, TOP_SPEF, LANE_NETLIST, LANE_SPEF  the levels' final views
 #   LIBERTY   the corner's Liberty files, separated by spaces
 #   MODE      func or shift
-#   CORNER    SS or FF, for the names of the figures
+#   CORNER    SS, TT or FF
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -65,28 +65,55 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Annotation
+# The dummy loads of the lane's clock tree have their outputs on no net, so
+# OpenSTA lists them as unannotated drivers. We leave out every listed driver
+# that is on no net, since it has nothing to annotate.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
-  error "report_parasitic_annotation gave no count: $annotation"
+set section ""
+set unannotated {}
+set floating 0
+foreach line [split $annotation "\n"] {
+  if { [regexp {^Found (\d+) unannotated drivers} $line -> listed] } {
+    set section full
+  } elseif { [regexp {^Found (\d+) partially unannotated drivers} $line -> partial] } {
+    set section partial
+  } elseif { $section eq "full" && [string trim $line] ne "" } {
+    set pin [get_pins -quiet [string trim $line]]
+    if { [llength $pin] == 1 && [$pin net] eq "NULL" } {
+      incr floating
+    } else {
+      lappend unannotated [string trim $line]
+    }
+  }
 }
-result [expr { $unannotated == 0 && $partial == 0 }] \
-  "parasitics $mode $corner: $unannotated drivers unannotated, $partial partially"
+if { ![info exists listed] || ![info exists partial] || $listed != [llength $unannotated] + $floating } {
+  error "report_parasitic_annotation could not be read: [string range $annotation 0 400]"
+}
+result [expr { [llength $unannotated] == 0 && $partial == 0 }] \
+  [format "parasitics %s %s: %d drivers unannotated%s, %d partially, %d on no net left out" $mode $corner \
+    [llength $unannotated] [expr { [llength $unannotated] ? " ([join [lrange $unannotated 0 4] {, }])" : "" }] \
+    $partial $floating]
 
 # Slack
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-puts [format "FIGURE flat_setup_slack_ps_%s_%s %.1f" $mode $corner $setup]
-puts [format "FIGURE flat_hold_slack_ps_%s_%s %.1f" $mode $corner $hold]
-result [expr { $setup >= 0 }] [format "setup %s %s: worst slack %.1f ps" $mode $corner $setup]
-result [expr { $hold >= 0 }] [format "hold %s %s: worst slack %.1f ps" $mode $corner $hold]
+# Setup and hold are signed off at SS and FF. At TT we judge the clock tree
+# alone, as the clock targets hold at every corner.
+if { $corner ne "TT" } {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "FIGURE flat_setup_slack_ps_%s_%s %.1f" $mode $corner $setup]
+  puts [format "FIGURE flat_hold_slack_ps_%s_%s %.1f" $mode $corner $hold]
+  result [expr { $setup >= 0 }] [format "setup %s %s: worst slack %.1f ps" $mode $corner $setup]
+  result [expr { $hold >= 0 }] [format "hold %s %s: worst slack %.1f ps" $mode $corner $hold]
+}
 
 # Clock insertion and skew
 # The late arrival of the rising edge at the clock pin of every core_clk
 # flop, in the top and in the lanes. The SRAMs are clocked early by design
-# and stay out.
+# and stay out. At TT no slack query has found the arrivals yet, so we ask
+# for them first.
+sta::find_timing
 set arrivals {}
 set lane_flops 0
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
@@ -115,8 +142,10 @@ result [expr { $insertion <= 595 }] \
 result [expr { $skew <= 100 }] [format "skew %s %s: %.1f ps, limit 100" $mode $corner $skew]
 
 # Worst paths
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
+if { $corner ne "TT" } {
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
+}
 
 puts [expr { $failures ? "FLAT TIMING FAIL $mode $corner" : "FLAT TIMING PASS $mode $corner" }]
 exit [expr { $failures ? 1 : 0 }]
