@@ -6,6 +6,9 @@ check_lane_database = $(psr_lane_results)/$(CHECK_STAGE).odb
 check_top_database = $(psr_top_results)/$(CHECK_STAGE).odb
 signoff_out := $(BUILD)/signoff
 
+# The databases are prerequisites, so run these with LANE_SOURCE=routed in
+# the environment once the top is built on the routed lane, or make rebuilds
+# the top on the placed lane's views first.
 .PHONY: checks check-scan-psr_lane check-scan-psr_top check-four-state check-vt-share check-flat-timing \
   check-ir-sum check-floorplan-psr_lane check-floorplan-psr_top check-faults
 checks: check-scan-psr_lane check-scan-psr_top check-four-state check-vt-share check-flat-timing \
