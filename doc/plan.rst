@@ -425,8 +425,11 @@ every gated clock runs during shift. We time two modes: ``func`` with
 Power grid and IR drop
 ----------------------
 
-The lane's grid uses M1 and M2 rails and M5 and M6 straps, and its M6 straps
-are its power pins. The top adds M7 straps over everything, which pick up the
+The lane's grid uses M1 and M2 rails and M5 and M6 straps at a 2.7 um pitch,
+and its M6 straps are its power pins. At a 5.4 um pitch the flow's own
+analysis of the routed lane read 1.15% at the slow corner, more than the
+lane's share below, and the same database with both strap layers at 2.7 um
+read 0.53%. The top adds M7 straps over everything, which pick up the
 lanes' M6 pins, and an M8 and M9 mesh fed on M9 at the bump sites. Signals use
 M1 to M6 in the lane and M1 to M7 in the top.
 
@@ -594,6 +597,17 @@ with a resized driver and one repeater, at about 330 ps of the 443 ps left,
 so no register is planned. If one is needed, it takes the reserved twelfth
 cycle, on the clock leaf of pipe 3's result registers and on an existing scan
 chain.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 585bf65 (range entries keep their fields through
+a core reset), the last change that a failing test called for. On that RTL
+the function sign-off of both levels (lock, design, bench, coverage, mutants)
+passes, with 100% of lines and 99.4% (top) and 98.3% (lane) of branches
+covered (runs/rtl_freeze.rst). From here on, each RTL
+change needs a reason from a report, a review or a failing test, given in its
+commit and in a record under runs/.
 
 Estimates and provisional sizes
 -------------------------------

@@ -101,6 +101,14 @@ result from the committed files.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the table of runs and a record of each.
 
+## RTL freeze
+
+The RTL is frozen at commit 585bf65. The function sign-off of both levels
+passes on it, with 100% of lines and 99.4% (top) and 98.3% (lane) of
+branches covered (`runs/rtl_freeze.rst`), and coverage runs in CI. Any later
+RTL change gives its reason from a report, a review or a failing test, in its
+commit and under `runs/`.
+
 ## Status
 
 Closed: the specification, the reference model and the self-checking bench
