@@ -33,3 +33,6 @@ export ABC_AREA = 0
 
 include flow/psr_top/floorplan.mk
 include flow/psr_top/place.mk
+include flow/psr_top/cts.mk
+include flow/psr_top/route.mk
+include flow/psr_top/final.mk

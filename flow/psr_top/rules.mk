@@ -13,8 +13,18 @@ LANE_VARIANT ?= base
 
 ifeq ($(LANE_SOURCE),routed)
 export LANE_VIEWS := $(BUILD)/psr_lane/views/$(LANE_VARIANT)
-psr_top_lane_views := $(LANE_VIEWS)/psr_lane.lef \
-  $(foreach corner,slow typical fast,$(LANE_VIEWS)/psr_lane_$(corner).lib)
+export LANE_GDS := $(BUILD)/psr_lane/results/asap7/psr_lane/$(LANE_VARIANT)/6_final.gds
+psr_top_lane_views := $(addprefix $(LANE_VIEWS)/psr_lane,.lef .v .sdc \
+  $(foreach corner,slow typical fast,_$(corner).lib _$(corner).spef))
+
+# Lane insertion delay, measured on the lane's netlist and parasitics
+export LANE_LATENCY_FILE := $(BUILD)/psr_top/lane_latency/$(LANE_VARIANT).tcl
+$(LANE_LATENCY_FILE): $(psr_top_lane_views) flow/psr_top/lane_latency.tcl
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=flow/psr_lane/config.mk WORK_HOME=$(BUILD)/psr_top/lane_latency \
+	  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(LANE_VARIANT) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=flow/psr_top/lane_latency.tcl \
+	  LATENCY_FILE=$@ RUN_LOG_NAME_STEM=lane_latency
 else
 psr_top_lane_database := $(BUILD)/psr_lane/results/asap7/psr_lane/$(LANE_VARIANT)/3_place.odb
 export LANE_VIEWS := $(BUILD)/psr_top/lane_views/$(LANE_VARIANT)
@@ -32,6 +42,11 @@ $(psr_top_lane_views) &: $(psr_top_lane_database) flow/psr_top/lane_views.tcl co
 	$(call lane_views,slow)
 	$(call lane_views,typical)
 	$(call lane_views,fast)
+
+# A lane placed but not routed has no clock tree, so its insertion delay is
+# taken from the lane's first routed hand-off views (SS and FF means).
+export LANE_INSERTION_PS := slow 204.3 fast 124.8
+export LANE_GDS := $(BUILD)/psr_lane/results/asap7/psr_lane/$(LANE_VARIANT)/6_final.gds
 endif
 
 .PHONY: psr_top-lane-views
@@ -44,6 +59,14 @@ psr_top_floorplan_inputs = flow/psr_top/floorplan.mk $(sort $(wildcard flow/psr_
 psr_top_place_inputs = flow/psr_top/place.mk $(sort $(wildcard flow/psr_top/place_*.tcl))
 $(eval $(call level,psr_top))
 $(psr_top_stamps)/synth: $(psr_top_lane_views)
+
+# Stages after placement
+psr_top_cts_inputs = flow/psr_top/cts.mk $(sort $(wildcard flow/psr_top/cts_*.tcl)) $(LANE_LATENCY_FILE)
+psr_top_route_inputs = flow/psr_top/route.mk $(sort $(wildcard flow/psr_top/route_*.tcl))
+psr_top_final_inputs = flow/psr_top/final.mk $(sort $(wildcard flow/psr_top/final_*.tcl)) $(LANE_GDS)
+$(eval $(call backend,psr_top))
+$(psr_top_stamps)/cts: $(LANE_LATENCY_FILE)
+$(psr_top_stamps)/final: $(LANE_GDS)
 
 # Bump feed points for sign-off, written from the floorplan and committed
 flow/psr_top/power_sources.toml: $(psr_top_results)/2_floorplan.odb flow/psr_top/bump_sources.tcl

@@ -1,0 +1,66 @@
+# psr_top lane and SRAM clocks on the built tree, then timing repair
+source flow/lib/clock_tree.tcl
+source flow/psr_top/cts_trunk.tcl
+source flow/psr_top/cts_balance.tcl
+source /opt/signoff/sdc.tcl
+
+# Lane insertion delay at each corner
+if { [env_var_exists_and_non_empty LANE_LATENCY_FILE] } {
+  source $::env(LANE_LATENCY_FILE)
+} else {
+  array set ::lane_insertion_ps $::env(LANE_INSERTION_PS)
+}
+
+# Lane clocks
+# A lane's registers are about 200 ps behind its clock pin at SS. Each lane
+# pin gets a buffer from the trunk node above it. The trunk's leaves, its
+# taps and clock gates, and the lane branches are then padded until both
+# levels' registers share one mean arrival at SS.
+set_propagated_clock [all_clocks]
+attach_lanes
+balance_clocks slow
+
+# SRAM clocks
+# As in the lane, each neighbor SRAM gets a buffer beside its clock pin, which
+# clocks it a little ahead of the translate registers. The feed is chosen by
+# its arrival, among the tree's nets near the SRAM.
+attach_sram_clocks 50 80
+report_clock_balance
+
+# Port budgets against the built tree
+# The port delays read so far count from an ideal clock. We drop them and read
+# the SDC again, which now refers them to the register nearest the mean arrival.
+set ::clock_tree_built 1
+unset_input_delay [all_inputs]
+unset_output_delay [all_outputs]
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+puts "Tree before repair"
+report_clock_latency -clocks core_clk
+report_worst_slack -max
+report_worst_slack -min
+
+# Scan enable tree
+# scan_en reaches the top's scan flops and the four lanes. Port buffering and
+# repair_design both pass over a net that case analysis holds, and the
+# functional SDC holds scan_en at 0, so we lift it for one repair.
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+# Setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "Tree after repair"
+report_clock_balance
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew -setup
+report_clock_skew -hold
