@@ -1,6 +1,10 @@
 # Resolver top, revision A
-include = "signoff/psr_top.limits.toml"
+include = ["signoff/psr_top.limits.toml", "flow/psr_top/power_sources.toml"]
 design = "design.json"
+
+# The top's GDS holds the four lanes flat in its decks, which take several
+# times a lane's run
+patience = 3
 
 # SRAM macros of the kit, by name; the lanes' banks are simulated as the top's RTL
 [[macro]]
@@ -22,12 +26,13 @@ sdc = ["constraints/psr_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/psr_top.shift.sdc"]
 
-# The hardened lane, placed four times
+# The hardened lane, placed four times, by the hand-off views of its routed
+# database; the top is built on the same views with LANE_SOURCE=routed
 [[macro]]
 name = "psr_lane"
-lef = "build/psr_top/lane_views/base/psr_lane.lef"
+lef = "build/psr_lane/views/base/psr_lane.lef"
 gds = "build/psr_lane/results/asap7/psr_lane/base/6_final.gds"
-lib = { slow = "build/psr_top/lane_views/base/psr_lane_slow.lib", typical = "build/psr_top/lane_views/base/psr_lane_typical.lib", fast = "build/psr_top/lane_views/base/psr_lane_fast.lib" }
+lib = { slow = "build/psr_lane/views/base/psr_lane_slow.lib", typical = "build/psr_lane/views/base/psr_lane_typical.lib", fast = "build/psr_lane/views/base/psr_lane_fast.lib" }
 
 # Scan is stitched by the flow after global placement
 [[inserted]]
@@ -82,3 +87,32 @@ name = ["cfg_in_*", "cfg_out_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.9]
 output_ns = [0.0, 0.9]
+
+# Clock domain crossings
+# Shift mode only shifts the chains and is not searched, so the test modes
+# need no entry of their own here.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset port enters core_clk and cfg_clk through a two-flop synchronizer of its own in u_reset_control"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_fifo.write_gray", "u_in_fifo.read_gray", "u_out_fifo.write_gray", "u_out_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, of which one bit changes at a step, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.side_delay[3]*", "u_reset_control.config_delay[7]*"]
+reason = "each side's release from reset, a level held for many cycles, into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_in_fifo.g_word*.word*", "u_out_fifo.g_word*.word*"]
+reason = "FIFO words, written a cycle before the write pointer moves past them and read only once the synchronized pointer shows them"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.member_flags[5]", "u_lane*.member_flags[6]"]
+reason = "the lane holds neighbor invalid and outside the block at 0, since the top decides them (interface specification, Lane ports), so its timing view gives these pins no clock"
