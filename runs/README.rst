@@ -91,6 +91,16 @@ page.
      - 0
      - 3,903
      - *Lane routing*, *Lane sign-off, first whole run*
+   * - Lane rebuilt with the 2.7 um grid, scan_en buffered, commit 9359310
+     - lane
+     - sign-off (PASS)
+     - +11.0
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 3,960
+     - *Lane sign-off, second whole run*
    * - Top, lane views from the placed lane, commit 8ce09d9
      - top
      - placement
