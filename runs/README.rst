@@ -131,3 +131,33 @@ page.
      - –
      - –
      - *Top power grid against a drop estimate*
+   * - Top tree trials, stock tree against the trunk, on the lane's placed database
+     - top
+     - clock tree
+     - +15.1
+     - 0
+     - +8.0
+     - –
+     - –
+     - –
+     - *Top clock tree*
+   * - Top on the lane's routed views, flow of commit 2342a12
+     - top
+     - clock tree
+     - +32.8
+     - 0
+     - +8.8 (FF)
+     - –
+     - –
+     - 1,395
+     - *Top clock tree*
+   * - Top on the lane's routed views, flow of commit 2342a12
+     - top
+     - sign-off (drc still running)
+     - +45.3
+     - 0
+     - -2.4 (FF)
+     - 0
+     - 0 (router)
+     - 1,413
+     - *Top routing*, *Top sign-off, first whole run*
