@@ -115,5 +115,8 @@ The drc check cuts the top's GDS into 304 windows, and when this record was
 written it had finished 9 of them. The
 ir, routing, mutants, levels, goals and record checks had not reported yet
 either, so the run's verdict is not in this record. None of the three failures has a fix in a rerun yet, and the ECO stage on the
-routed database is not written. Revision B is not started. Flat timing
+routed database is not written. For the next run the flow now repairs hold
+to 15 ps and keeps a 25% slew margin in the repair after global routing
+(``flow/psr_top/cts.mk``, ``flow/psr_top/route.mk``). Neither has run yet,
+and the clock slew at TT has no fix in the flow. Revision B is not started. Flat timing
 across both levels is run separately from ``build/signoff/psr_top``.

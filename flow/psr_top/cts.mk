@@ -18,4 +18,6 @@ export POST_CTS_TCL = flow/psr_top/cts_repair.tcl
 export TOP_SDC = constraints/psr_top.func.sdc
 export CLOCK_WIRE_LAYER = M5
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+# The first routed top missed hold by 2.4 ps on one scan input at FF after a
+# repair to 10 ps, so we repair to 15 ps, as the lane does.
+export HOLD_SLACK_MARGIN = 15
