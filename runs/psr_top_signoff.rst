@@ -19,7 +19,7 @@ Checks
      - Result
    * - lock, size, structure, design, equiv, rtl, parasitics, corners,
        crossings, constrained, exceptions, sdc, grid, bench, placement,
-       power, coverage, macros, gatesim
+       power, coverage, macros, gatesim, lvs, ir, routing
      - pass
    * - electrical
      - fail: 28 pins over the 320 ps slew limit at SS in both modes
@@ -29,7 +29,7 @@ Checks
      - fail: 9 of 1,787 clock pins over the 60 ps slew limit at TT
    * - antenna, rebuilt, frozen
      - not applicable
-   * - ir, routing, drc, mutants, levels, goals, record
+   * - drc, mutants, levels, goals, record
      - still running when this record was written (see below)
 
 Failures
@@ -102,6 +102,8 @@ Worst slack read from the check's own reports (``timing/MODE/CORNER``):
      - 0, 0
    * - LVS
      - pass, with the lanes traced to their pins
+   * - Static drop at the bumps' feed points, VDD / VSS
+     - 1.40% / 1.43% (9.8 / 10.0 mV), against the top's 2.2%
 
 The flat figure across both levels, from ``u_lane1``'s earliest register to
 the latest top register, is 42 ps at SS and the latest arrival 529 ps,
@@ -112,9 +114,9 @@ What is not done
 ----------------
 
 The drc check cuts the top's GDS into 304 windows, and when this record was
-written it had finished 9 of them. The
-ir, routing, mutants, levels, goals and record checks had not reported yet
-either, so the run's verdict is not in this record. None of the three failures has a fix in a rerun yet, and the ECO stage on the
+written it had finished 20 of them. The mutants, levels, goals and record
+checks had not reported yet either, so the run's verdict is not in this
+record. None of the three failures has a fix in a rerun yet, and the ECO stage on the
 routed database is not written. For the next run the flow now repairs hold
 to 15 ps and keeps a 25% slew margin in the repair after global routing
 (``flow/psr_top/cts.mk``, ``flow/psr_top/route.mk``). Neither has run yet,
