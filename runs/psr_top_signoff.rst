@@ -116,9 +116,21 @@ What is not done
 The drc check cuts the top's GDS into 304 windows, and when this record was
 written it had finished 20 of them. The mutants, levels, goals and record
 checks had not reported yet either, so the run's verdict is not in this
-record. None of the three failures has a fix in a rerun yet, and the ECO stage on the
-routed database is not written. For the next run the flow now repairs hold
+record.
+
+The windows done so far hold about 2,000 markers each. Most are of the
+rule classes that the lane's passing run also had (``V4.M5.AUX.2``,
+``V2.M3.AUX.2``, ``V5.M6.AUX.2``, ``LIG.S.4-5``), but the top adds two that
+the lane's layers never reach, ``V7.M8.AUX.2`` (728 in window 0) and
+``V6.M7.AUX.2`` (476), the same via width rule on the vias of the M7 and M8
+straps. Whether the check counts them among a stock block's classes is not
+known until it ends. If it does not, the grid's V6 and V7 arrays need vias
+of the straps' own width.
+
+None of the three failures above has a fix in a rerun yet, and the ECO
+stage on the routed database is not written. For the next run the flow now repairs hold
 to 15 ps and keeps a 25% slew margin in the repair after global routing
 (``flow/psr_top/cts.mk``, ``flow/psr_top/route.mk``). Neither has run yet,
-and the clock slew at TT has no fix in the flow. Revision B is not started. Flat timing
-across both levels is run separately from ``build/signoff/psr_top``.
+and the clock slew at TT has no fix in the flow. Revision B is not
+started. Flat timing across both levels is run separately from
+``build/signoff/psr_top``.
