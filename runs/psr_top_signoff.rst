@@ -19,7 +19,7 @@ Checks
      - Result
    * - lock, size, structure, design, equiv, rtl, parasitics, corners,
        crossings, constrained, exceptions, sdc, grid, bench, placement,
-       power, coverage, macros, gatesim, lvs, ir, routing
+       power, coverage, macros, gatesim, lvs, ir, routing, mutants
      - pass
    * - electrical
      - fail: 28 pins over the 320 ps slew limit at SS in both modes
@@ -29,7 +29,7 @@ Checks
      - fail: 9 of 1,787 clock pins over the 60 ps slew limit at TT
    * - antenna, rebuilt, frozen
      - not applicable
-   * - drc, mutants, levels, goals, record
+   * - drc, levels, goals, record
      - still running when this record was written (see below)
 
 Failures
@@ -114,9 +114,8 @@ What is not done
 ----------------
 
 The drc check cuts the top's GDS into 304 windows, and when this record was
-written it had finished 20 of them. The mutants, levels, goals and record
-checks had not reported yet either, so the run's verdict is not in this
-record.
+written it had finished 88 of them. The levels, goals and record checks
+had not reported yet either, so the run's verdict is not in this record.
 
 The windows done so far hold about 2,000 markers each. Most are of the
 rule classes that the lane's passing run also had (``V4.M5.AUX.2``,
