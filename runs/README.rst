@@ -153,7 +153,7 @@ page.
      - *Top clock tree*
    * - Top on the lane's routed views, flow of commit 2342a12
      - top
-     - sign-off (drc still running)
+     - sign-off (FAIL: slack, clocks, electrical, record)
      - +45.3
      - 0
      - -2.4 (FF)

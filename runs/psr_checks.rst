@@ -162,3 +162,65 @@ and floorplan checks of the routed top, the flat timing of the routed top
 and the IR sum of both levels have not run on a routed resolver. We wrote no
 check of the slew on clock paths, because no constraint file of either level
 sets ``set_max_transition -clock_path``.
+
+On the signed-off databases
+---------------------------
+
+After the lane's passing sign-off run and the top's first whole run, the own
+checks ran on both levels' final databases and sign-off folders with
+``LANE_SOURCE=routed make -j2 check-scan-psr_lane check-scan-psr_top
+check-four-state check-vt-share check-floorplan-psr_lane
+check-floorplan-psr_top`` and then ``check-flat-timing check-ir-sum``::
+
+   SCAN SHIFT PASS: 4 of 4 chains shift 2233 bits through, at a 10.0 ns period
+   SCAN SHIFT PASS: 19 of 19 chains shift 2233 bits through, at a 10.0 ns period
+   FOUR-STATE PASS
+   resolver: 114694 cells (top 9566 + 4 x lane 26282), +4.3% against the estimate of 110000, 52 SRAM macros
+   pass resolver SLVT: 7.9% of cells (at most 32%)
+   VT SHARE PASS
+   FLOORPLAN PASS   (lane: 56.9%, 2.23:1, 246 pins on their edges)
+   FLOORPLAN PASS   (top: 65.9%, 6.09:1, channels 10.04 um, 569 pins, chains 679 679 429)
+   pass VDD: lane 0.206% + top 1.4% = 1.6% (at most 3%)
+   pass VSS: lane 0.187% + top 1.43% = 1.62% (at most 3%)
+   IR SUM PASS
+
+Flat timing failed in every session on the same cause::
+
+   FAIL parasitics func SS: 5 drivers unannotated (tap_pad_154224/Y, tap_pad_164225/Y, tap_pad_174226/Y, tap_pad_54214/Y, trunk_pad_0_84175/Y), 0 partially, 1777 on no net left out
+
+The five are padding buffers of the top's clock trunk, whose output nets
+have no parasitics in the top's sign-off SPEF. Why is not yet traced. The
+figures that the sessions printed otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup (ps)
+     - Hold (ps)
+     - Insertion (ps)
+     - Skew (ps)
+   * - func SS
+     - +11.0
+     - +17.4
+     - 565.8
+     - 50.2
+   * - shift SS
+     - +417.3
+     - +17.4
+     - 565.8
+     - 50.2
+   * - func TT
+     - –
+     - –
+     - 429.0
+     - 36.3
+   * - func FF
+     - +274.2
+     - -2.4
+     - 354.1
+     - 32.8
+
+Insertion and skew count 18,714 core_clk flops, 17,356 of them in the
+lanes. The FF hold miss is the top's pending one at
+``u_cfg_stage2.command_valid``.

@@ -29,8 +29,14 @@ Checks
      - fail: 9 of 1,787 clock pins over the 60 ps slew limit at TT
    * - antenna, rebuilt, frozen
      - not applicable
-   * - drc, levels, goals, record
-     - still running when this record was written (see below)
+   * - drc, levels, goals
+     - pass (drc: every marker in a rule class that a stock block also has)
+   * - record
+     - error: ``runs/signoff.csv`` has no row for psr_top
+
+The run's last line::
+
+   SIGNOFF FAIL psr_top (not signed off): 26 passed; failed: slack, clocks, electrical, record
 
 Failures
 --------
@@ -113,18 +119,11 @@ from one lane pin. The flat timing run across both netlists measures it.
 What is not done
 ----------------
 
-The drc check cuts the top's GDS into 304 windows, and when this record was
-written it had finished 88 of them. The levels, goals and record checks
-had not reported yet either, so the run's verdict is not in this record.
-
-The windows done so far hold about 2,000 markers each. Most are of the
-rule classes that the lane's passing run also had (``V4.M5.AUX.2``,
-``V2.M3.AUX.2``, ``V5.M6.AUX.2``, ``LIG.S.4-5``), but the top adds two that
-the lane's layers never reach, ``V7.M8.AUX.2`` (728 in window 0) and
-``V6.M7.AUX.2`` (476), the same via width rule on the vias of the M7 and M8
-straps. Whether the check counts them among a stock block's classes is not
-known until it ends. If it does not, the grid's V6 and V7 arrays need vias
-of the straps' own width.
+The drc check cut the top's GDS into 304 windows and passed: every marker
+falls in a rule class that a stock block also has, among them the via rules
+``V7.M8.AUX.2`` and ``V6.M7.AUX.2`` on the vias of the M7 and M8 straps,
+which the lane's layers never reach. The levels check passed on the lane's
+passing run.
 
 None of the three failures above has a fix in a rerun yet, and the ECO
 stage on the routed database is not written. For the next run the flow now repairs hold

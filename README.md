@@ -16,43 +16,42 @@ The picture is the placed top of the run recorded in
 `runs/psr_top_place.rst`, with the four lanes in a row over the band that
 holds the neighbor SRAMs.
 
-**Status: not signed off.** Both levels are placed at full size from the
-committed files and meet the clock at placement. The lane is routed, streamed
-to GDS and has had one whole sign-off run (`runs/psr_lane_signoff.rst`):
-timing, clocks, routing, DRC and LVS passed, and scan_en slew, parasitics on
-four scan output nets, power, IR drop and the figure record failed. They are
-listed in `signoff/pending`. The flow fixes for the first two are committed
-but the lane has not been routed again with them. The top's tree and routing,
-its sign-off run and revision B are not done. The open
-items are listed under Status below and in `signoff/pending`.
+**Status: lane signed off, top not signed off.** The lane partition passes
+its whole sign-off run (SIGNOFF PASS psr_lane, `runs/psr_lane_signoff2.rst`).
+The top is routed, streamed to GDS with the four lanes and has had one whole
+sign-off run (`runs/psr_top_signoff.rst`), which failed on one 2.4 ps hold
+miss at FF, 9 clock pins over the 60 ps slew limit at TT, 28 pins over the
+slew limit at SS and the missing figure record. These four stand in
+`signoff/pending`. DRC, LVS, crossings, equivalence, IR drop and the levels
+check passed. Revision B is not started.
 
 ## Targets and measured results
 
 | Target (statement of work) | Measured | Run |
 |---|---|---|
-| Core clock 943 ps at SS, 0.63 V, 100 C | lane +35.3 ps at placement (ideal clocks), +9.8 ps after its clock tree; top +86.2 ps at placement on views of the placed lane | `runs/psr_lane_place.rst`, `runs/psr_lane_cts.rst`, `runs/psr_top_place.rst` |
+| Core clock 943 ps at SS, 0.63 V, 100 C | sign-off runs: lane +11.0 ps; top +45.3 ps on the lane's routed views; flat +11.0 ps | `runs/psr_lane_signoff2.rst`, `runs/psr_top_signoff.rst`, `runs/psr_checks.rst` |
 | Placed timing within 5% of the period (issue target for placement, -47 ps) | met at both levels | as above |
-| Hold, uncertainty 8 ps | lane after its tree: +33.1 ps SS, +12.7 ps FF | `runs/psr_lane_cts.rst` |
+| Hold, uncertainty 8 ps | lane signed off: +33.5 ps SS, +19.0 ps TT, +10.4 ps FF | `runs/psr_lane_signoff2.rst` |
 | Throughput one resolution per lane per cycle, 4.24 G/s | 4.0 resolutions per cycle over the workload's steady window, so 4.24 per ns | bench run `test=workload` in the function sign-off of commit f2c6a2d |
 | Request to result at most 12 cycles | 11 cycles, asserted on every result in every bench run | every bench run |
-| About 110,000 placed cells, 24,000 per lane, 14,000 top | lane 21,046 placed at `RANGE_ENTRIES` 48 (26,016 after the tree, with 3,966 hold buffers); top 7,705 placed; 91,889 in all at placement (four lanes at 21,046), 0.84 of the estimate | `runs/psr_lane_cts.rst`, `scripts/check_vt_share.tcl` |
+| About 110,000 placed cells, 24,000 per lane, 14,000 top | routed: lane 26,282, top 9,566, 114,694 in all (+4.3%) | `scripts/check_vt_share.tcl` on the final databases |
 | 52 SRAM macros | 12 per lane, 4 in the top | floorplan check |
-| Clock insertion at most 595 ps, skew at most 100 ps | lane alone 250 ps mean, 44 ps skew at SS (placement parasitics); flat figure not measured yet | `runs/psr_lane_cts.rst` |
-| SLVT at most 32% of cells | lane 12.3%, top 3.1%, resolver 11.6% at placement | `scripts/check_vt_share.tcl` on the placed databases |
+| Clock insertion at most 595 ps, skew at most 100 ps | flat across 18,714 core_clk flops of both levels: 565.8 ps and 50.2 ps at SS, 429.0 ps and 36.3 ps at TT, 354.1 ps and 32.8 ps at FF (the check itself fails on five unannotated nets) | `scripts/check_flat_timing.sh`, `runs/psr_checks.rst` |
+| SLVT at most 32% of cells | lane 8.3%, top 3.3%, resolver 7.9% | `scripts/check_vt_share.tcl` on the final databases |
 | Top strip about 6:1, lanes about 2:1 (2.2:1 planned), 52% start | top 943.8 x 155.0 um core, 6.09:1; lane 221.1 x 99.4 um, 2.23:1, 54.4% | `scripts/check_floorplan.tcl` |
 | Channels between partitions at most 12 um | 10.04 um | `scripts/check_floorplan.tcl` |
 | Edges: lookups north, results south, configuration west | all 569 top signal pins and 246 lane pins on their planned edges | `scripts/check_floorplan.tcl` |
 | Layers: lane M1 to M6, top M1 to M7, power M8 and M9 | flow settings match the specification | `scripts/check_floorplan.tcl` |
-| Static IR drop at most 3% (2.2% top, 0.8% lane) | not measured by sign-off yet (pending); the flow's own analysis of the routed lane read 1.42% VDD and 1.36% VSS at 84 mW, over the lane's 0.8%; a top estimate is in `runs/psr_top_grid.rst` | `runs/psr_lane_signoff.rst` |
+| Static IR drop at most 3% (2.2% top, 0.8% lane) | lane 0.21% at 78.5 mW of workload power; top 1.40% VDD and 1.43% VSS at its bumps (335.6 mW); lane and top together 1.60% VDD and 1.62% VSS against 3% (`scripts/check_ir_sum.tcl`); top in `runs/psr_top_signoff.rst` | `runs/psr_lane_signoff2.rst` |
 | Full scan, clock gating, modes func and shift | every flop a scan flop; 4 chains per lane, 19 at the top ports; 51 clock gates per lane; scan shift simulation passes through all 19 chains of the placed top | `scripts/scan_shift/run.sh` |
-| Lane routing on M2 to M6 | 0 global-route overflow, 0 router violations, 0 DRC markers beyond the stock ones, LVS passed | `runs/psr_lane_route.rst`, `runs/psr_lane_signoff.rst` |
-| Lane sign-off timing (extracted) | setup +12.9 ps SS; hold +29.2 SS / +18.3 TT / +10.4 FF ps; insertion 232 ps, skew 45 ps, clock pin slew 29.3 ps at TT | `runs/psr_lane_signoff.rst` |
+| Lane routing on M2 to M6 | 0 global-route overflow, 0 router violations, 0 DRC markers beyond the stock ones, LVS passed | `runs/psr_lane_signoff2.rst` |
+| Lane sign-off timing (extracted) | setup +11.0 ps SS; hold +33.5 SS / +19.0 TT / +10.4 FF ps; insertion 224 ps, skew 30 ps, clock slew 24.9 ps | `runs/psr_lane_signoff2.rst` |
 | Revision B (472 ps budgets, pipes 2 and 3 east) | not started | – |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
-commit 51ad37c, in 17 min 13 s.
+commit 6a5e285, in 23 min 51 s with 3 threads a tool.
 
 ## Test command
 
@@ -113,23 +112,41 @@ commit and under `runs/`.
 
 Closed: the specification, the reference model and the self-checking bench
 (ten runs, all passing, 100% of lines, 99.4% of branches, mutants 29 of 30
-and 19 of 20 in control logic at the top, 100% at the lane), both levels
-placed at full size within the clock, the lane's clock tree.
+and 19 of 20 in control logic at the top, 100% at the lane), RTL freeze, and
+the lane partition, which passes its whole sign-off run.
 
 Open:
-- The lane's pending items (`signoff/pending`), a new route with the
-  committed scan_en and naming fixes, and a lane grid that meets 0.8% drop.
-- The top's clock tree, routing, GDS and whole sign-off run, and the flat
-  timing and clock figures across both levels.
+- The top's four sign-off misses (`signoff/pending`): hold -2.4 ps at FF on
+  one scan input, clock pin slew up to 65.0 ps at TT against 60 ps on one
+  gated tree, 28 pins up to 0.3955 ns of slew at SS against 0.32 ns, and the
+  figure record. The flow now repairs hold to 15 ps and keeps a 25% slew
+  margin (commit 6d2b485), which has not been run; the signed-off database was
+  built by the flow of commit 2342a12. No ECO stage is written yet.
+- Own check, flat timing across both levels (`scripts/check_flat_timing.sh`
+  on the two sign-off folders): FAIL, because five of the top's clock
+  padding buffers (`tap_pad_*`, `trunk_pad_*`) drive nets without
+  parasitics. Its figures otherwise: setup +11.0 ps and hold +17.4 ps at SS,
+  hold -2.4 ps at FF (the top's pending miss), clock insertion and skew
+  565.8 and 50.2 ps at SS, 429.0 and 36.3 ps at TT, 354.1 and 32.8 ps at FF
+  (`runs/psr_checks.rst`).
 - The top's placed slack swung between +76 and -46.8 ps over runs before one
   setup repair was added after detailed placement. Every miss was on the
   core logic reset, which one register at the west end drives 700 um along
   the band (`runs/psr_top_place.rst`). A copy of the last reset delay
-  register for each lane would remove it and keep the cycle count; the RTL
-  has not been changed yet.
-- The lane's `scan_en` pin carries 5.26 pF in the routed view until the lane
-  is routed again with `scan_en` buffered.
+  register for each lane would shorten it, but synthesis merges equal
+  registers into one (a four-copy trial in Yosys kept one flop), so the RTL
+  is unchanged and the flow's repair carries the path.
+- The lane's 3,718 hold buffers stand mostly on scan paths; a stitch that
+  follows the clock tree's leaves would need fewer.
+- Two mutants survive at the top's function sign-off (`runs/rtl_freeze.rst`):
+  `!pending` stuck at 1 in the lane agent's accept (the top never sends a
+  lane a second command while one is pending, so no port shows it), and the
+  lane's `entry_live` reset stuck off (the next stage is reset in the same
+  cycle). The bench has no case that tells either apart yet.
 - `RANGE_ENTRIES` is at its largest accepted value, 48, and the lane is still
   under the 24,000-cell estimate (21,046 placed); nothing is added to reach
   the size.
+- A single `make signoff` from an empty build has not been run end to end
+  (its stages were run one by one by the same targets); `make -n signoff`
+  shows the sequence.
 - Revision B.
