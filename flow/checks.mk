@@ -53,15 +53,19 @@ check-faults: $(check_lane_database) $(check_top_database)
 # Whole sign-off
 # Every level is built to GDS and views from the committed files, the top on
 # the lane's routed views. LANE_SOURCE goes into the sub-makes' environment,
-# because on their command line it would enter every stamp. Then each level's
-# whole sign-off run and our own checks, with -k so that every failure shows.
-# A run that ends SIGNOFF OPEN exits 0, so we require SIGNOFF PASS on the
-# last line of each.
+# because on their command line it would enter every stamp. The lane's
+# sign-off runs while the top is built. Then the top's sign-off and our own
+# checks, with -k so that every failure shows. A run that ends SIGNOFF OPEN
+# exits 0, so we require SIGNOFF PASS on the last line of each.
 .PHONY: signoff signoff-psr_lane-verdict signoff-psr_top-verdict
 signoff:
 	$(MAKE) --no-print-directory psr_lane-views
-	LANE_SOURCE=routed $(MAKE) --no-print-directory psr_top-final psr_top-views
-	LANE_SOURCE=routed $(MAKE) --no-print-directory -k signoff-psr_lane-verdict signoff-psr_top-verdict checks
+	$(MAKE) --no-print-directory signoff-psr_lane-verdict >$(BUILD)/signoff_psr_lane.make.log 2>&1 & lane=$$!; \
+	  LANE_SOURCE=routed $(MAKE) --no-print-directory psr_top-final psr_top-views; top=$$?; \
+	  wait $$lane; lane=$$?; cat $(BUILD)/signoff_psr_lane.make.log; \
+	  LANE_SOURCE=routed $(MAKE) --no-print-directory -k signoff-psr_top-verdict checks; checks=$$?; \
+	  echo "make signoff: lane sign-off $$lane, top build $$top, top sign-off and checks $$checks (0 is a pass)"; \
+	  [ $$lane -eq 0 ] && [ $$top -eq 0 ] && [ $$checks -eq 0 ]
 
 # signoff_run LEVEL: a whole run of the level's configuration, logged
 # SIGNOFF_OPTIONS is for a trial, such as --out to keep the level's folder.

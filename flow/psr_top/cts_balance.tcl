@@ -281,3 +281,93 @@ proc report_clock_balance { } {
     }
   }
 }
+
+# relocate_clock_leaves LIMIT: a tree buffer that drives only registers'
+# clock pins moves to its registers' centroid when it stands more than LIMIT
+# um from it. The first routed top had two leaf buffers of one gated tree
+# 55 and 61 um west of their ten registers, whose clock pins then read up to
+# 65 ps of slew at TT, against a 60 ps limit. Detailed placement legalizes
+# the moved buffers after the timing repair.
+proc relocate_clock_leaves { limit } {
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } elseif { [[[$iterm getInst] getMaster] isSequential] } {
+        lappend sinks $iterm
+      } else {
+        set sinks {}
+        break
+      }
+    }
+    if { $driver eq "" || [llength $sinks] < 2 || ![is_tree_buffer $driver] } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr { $sum_x / [llength $sinks] }]
+    set y [expr { $sum_y / [llength $sinks] }]
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    set off [ord::dbu_to_microns [expr { abs($driver_x - $x) + abs($driver_y - $y) }]]
+    if { $off <= $limit } {
+      continue
+    }
+    set master [$driver getMaster]
+    $driver setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+    $driver setPlacementStatus PLACED
+    puts [format "relocate_clock_leaves: %s moved %.1f um, to its %d registers' centroid" \
+      [$driver getName] $off [llength $sinks]]
+    incr moved
+  }
+  puts "relocate_clock_leaves: $moved buffers moved"
+}
+
+# remove_unloaded_clock_buffers: padding can leave a buffer whose loads have
+# all moved up the tree (a clock gate padded in one round and moved up in the
+# next). The first routed top kept five such buffers, whose output nets had
+# no wire and so no parasitics. We remove them, and their nets, until none is
+# left.
+proc remove_unloaded_clock_buffers { } {
+  set block [ord::get_db_block]
+  set removed 0
+  while { 1 } {
+    set found {}
+    foreach inst [$block getInsts] {
+      if { ![is_tree_buffer $inst] } {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if { $input == "NULL" || [$input getSigType] ne "CLOCK" } {
+        continue
+      }
+      # A buffer with no output net is one of the tree builder's dummy
+      # loads, which it places to balance a branch: we keep those.
+      if { $output != "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]] } {
+        lappend found $inst
+      }
+    }
+    if { ![llength $found] } {
+      break
+    }
+    foreach inst $found {
+      set output [[$inst findITerm Y] getNet]
+      puts "remove_unloaded_clock_buffers: [$inst getName]"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts "remove_unloaded_clock_buffers: $removed removed"
+}

@@ -12,13 +12,17 @@ if { [env_var_exists_and_non_empty LANE_LATENCY_FILE] } {
 }
 
 # Lane clocks
-# A lane's registers are about 200 ps behind its clock pin at SS. Each lane
-# pin gets a buffer from the trunk node above it. The trunk's leaves, its
-# taps and clock gates, and the lane branches are then padded until both
-# levels' registers share one mean arrival at SS.
+# Leaf buffers far from their registers first move to them (see
+# relocate_clock_leaves). A lane's registers are about 200 ps behind its
+# clock pin at SS. Each lane pin gets a buffer from the trunk node above it.
+# The trunk's leaves, its taps and clock gates, and the lane branches are
+# then padded until both levels' registers share one mean arrival at SS, and
+# padding left without loads is removed.
 set_propagated_clock [all_clocks]
+relocate_clock_leaves 20
 attach_lanes
 balance_clocks slow
+remove_unloaded_clock_buffers
 
 # SRAM clocks
 # As in the lane, each neighbor SRAM gets a buffer beside its clock pin, which

@@ -8,8 +8,6 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Global routing
-# The repair on global route parasitics left 28 pins up to 76 ps over the
-# 320 ps slew limit once the wires were extracted, so the repairs keep a
-# margin.
-export SLEW_MARGIN = 25
+# route_layers.tcl also sets the slew margin of the repair on global route
+# parasitics.
 export PRE_GLOBAL_ROUTE_TCL = flow/psr_top/route_layers.tcl

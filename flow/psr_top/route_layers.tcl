@@ -5,3 +5,10 @@
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25
+
+# Slew margin of the repair on global route parasitics
+# That repair left 28 pins up to 76 ps over the 320 ps slew limit once the
+# wires were extracted, so it keeps a 25% margin. It is set here, not in
+# route.mk, since config.mk includes route.mk in every stage and the margin
+# would then also reach placement's repair.
+set ::env(SLEW_MARGIN) 25
