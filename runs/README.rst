@@ -161,3 +161,23 @@ page.
      - 0 (router)
      - 1,413
      - *Top routing*, *Top sign-off, first whole run*
+   * - Top, leaf buffers moved and unloaded padding removed, commit a5c45f8
+     - top
+     - sign-off, stopped (electrical: 1 pin)
+     - +50.2 (flow)
+     - 0
+     - +4.0 (FF, flow)
+     - 0
+     - 0 (router)
+     - 1,470
+     - *Top sign-off, second and third runs*
+   * - Top, 40% slew margin at global route, commit 605b498
+     - top
+     - sign-off (PASS)
+     - +38.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 (router)
+     - 1,500
+     - *Top sign-off, second and third runs*
