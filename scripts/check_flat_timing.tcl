@@ -102,10 +102,10 @@ result [expr { [llength $unannotated] == 0 && $partial == 0 }] \
 if { $corner ne "TT" } {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
-  puts [format "FIGURE flat_setup_slack_ps_%s_%s %.1f" $mode $corner $setup]
-  puts [format "FIGURE flat_hold_slack_ps_%s_%s %.1f" $mode $corner $hold]
-  result [expr { $setup >= 0 }] [format "setup %s %s: worst slack %.1f ps" $mode $corner $setup]
-  result [expr { $hold >= 0 }] [format "hold %s %s: worst slack %.1f ps" $mode $corner $hold]
+  puts [format "FIGURE flat_setup_slack_ps_%s_%s %.2f" $mode $corner $setup]
+  puts [format "FIGURE flat_hold_slack_ps_%s_%s %.2f" $mode $corner $hold]
+  result [expr { $setup >= 0 }] [format "setup %s %s: worst slack %.2f ps" $mode $corner $setup]
+  result [expr { $hold >= 0 }] [format "hold %s %s: worst slack %.2f ps" $mode $corner $hold]
 }
 
 # Clock insertion and skew
@@ -144,7 +144,7 @@ result [expr { $skew <= 100 }] [format "skew %s %s: %.1f ps, limit 100" $mode $c
 # Worst paths
 if { $corner ne "TT" } {
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
-  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 2
 }
 
 puts [expr { $failures ? "FLAT TIMING FAIL $mode $corner" : "FLAT TIMING PASS $mode $corner" }]
