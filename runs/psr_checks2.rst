@@ -87,11 +87,23 @@ lane 2::
                                     -0.03   slack (VIOLATED)
 
 The top's sign-off times the same input against the lane's Liberty view
-and its port reference at FF, the top registers' mean of 311.7 ps, and
-reads +3.5 ps as the worst hold of the whole top. In the flat session the
-top's SDC picks its reference register among the flat design's registers,
-and that register is clocked at 289.9 ps at FF. We have not traced why the
-reference falls 22 ps under the top registers' mean. The miss stands in
+and reads +3.5 ps as the worst hold of the whole top. In the flat session
+the top's SDC takes as its port reference the register nearest the mean
+arrival of all 18,766 clocked pins, 310.6 ps at FF (a debug print of
+``::clock_arrival::measure`` and ``::clock_arrival::chosen`` in a copy of
+the script)::
+
+   DEBUG chosen core_clk,u_lane3/u_range_table.g_entry[11].base[3]$_DFF_P_/CLK
+   DEBUG means default 3.1061268646579423e-10 registers 18766
+
+For hold, that reference's clock arrives early, with the 5% early derate,
+at 289.9 ps, and lane 2's request register late, with the 5% late derate,
+at 336.0 ps, and the report credits no clock reconvergence pessimism
+(0.00). Flat timing thus adds the derates over the lanes' own trees, which
+the lane's views carry as fixed arcs, and this input comes out negative
+where the top's own run reads no hold slack under +3.5 ps.
+
+The miss stands in
 ``signoff/pending`` as ``flat_timing``. A delay buffer ahead of lane 2's
 ``lookup2_valid`` pin, in an ECO round on the routed top, would mend it.
 That round is not written: a trial on the first routed top placed 103
