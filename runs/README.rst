@@ -181,3 +181,13 @@ page.
      - 0 (router)
      - 1,500
      - *Top sign-off, second and third runs*
+   * - Both levels from an empty build by make signoff, commit 605b498
+     - lane, top
+     - sign-off (PASS, PASS); own checks fail on flat timing
+     - +11.0, +38.9
+     - 0
+     - +10.4, +3.5 (FF)
+     - 0
+     - 0 (router)
+     - 3,960, 1,500
+     - *Whole sign-off from an empty build*

@@ -1,0 +1,69 @@
+Whole sign-off from an empty build
+==================================
+
+We cloned the repository into a fresh checkout at commit 605b498, linked
+its ``build/`` to an empty folder and rebuilt every level from the
+committed files with 8 threads a tool. The lane was built first by ``make
+psr_lane-views NUM_CORES=8`` (2 h 28 min, synthesis to hand-off views),
+while the top's flow was still being changed in the working tree. Then
+``make signoff NUM_CORES=8`` ran in the same checkout, after a ``git pull``
+that brought only records, ``signoff/pending`` and ``runs/signoff.csv``
+(commit 3bacc98). It found the lane's views up to date by their content
+stamps, ran the lane's whole sign-off while it built the top from synthesis
+to views, then ran the top's whole sign-off and every own check.
+
+Reproduction
+------------
+
+The rebuilt lane equals the one that passed sign-off: ``6_final.odb``,
+``5_route.odb``, ``6_final.def``, the final netlist, the LEF and the slow
+Liberty view have the same SHA-1 as in the working build. The GDS has the
+same size and differs in 1,224 bytes, of which we read the first ones, all
+in the library's and cells' header dates. The SPEF differs in its
+``*DATE`` line, and we did not compare the GDS structurally.
+
+The rebuilt top's ``6_final.def`` and final netlist equal those of the
+signed-off top, and the stage logs match line for line but for run times
+and the databases' hashes. ``5_1_grt.odb`` onward differ in bytes: the
+global route stage wrote a different file from the same inputs and the
+same log, so something in the database that the DEF does not carry (we
+suspect the stored route guides' order) is not repeatable there.
+
+Results
+-------
+
+The lane's whole sign-off ran beside the top's build and passed::
+
+   SIGNOFF PASS psr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The top's whole sign-off passed, its record check now comparing the run's
+figures with the row that the working build's run wrote::
+
+   PASS  drc          3 of 3 items passed, 3005 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS psr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of *Top sign-off, second and third runs*: setup
+0.038924 ns, hold 0.00347 ns, 335.63 mW. The own checks then ran in the
+order of the ``checks`` target:
+
+::
+
+   SCAN SHIFT PASS: 4 of 4 chains shift 2233 bits through, at a 10.0 ns period
+   SCAN SHIFT PASS: 19 of 19 chains shift 2233 bits through, at a 10.0 ns period
+   FOUR-STATE PASS
+   VT SHARE PASS
+   FIGURE flat_hold_slack_ps_func_FF -0.0
+   FLAT TIMING FAIL: 2 of 6 sessions
+   IR SUM PASS
+   FLOORPLAN PASS
+   FLOORPLAN PASS
+   make signoff: lane sign-off 0, top build 0, top sign-off and checks 2 (0 is a pass)
+   make signoff wall 3:01:16
+
+The target failed, as it must, on the flat timing check's hold miss at FF
+(*Own checks on the signed-off revision A*). That checkout's flat script
+was the one before commit a6b5200, which prints the slack to 0.1 ps only.
+``make signoff`` took 3 h 01 min from the built lane, with the working
+build's own top sign-off and checks running beside it for part of the
+time.

@@ -134,7 +134,13 @@ Open:
   not written yet: a trial on the routed top put 103 repair cells in place,
   but its detailed route ran into tens of thousands of violations and was
   stopped, with the cause not yet found.
-- MAKE_SIGNOFF_RESULT
+- `make signoff` from an empty build (`runs/make_signoff.rst`): both
+  levels rebuilt from the committed files and both whole sign-off runs pass
+  there (SIGNOFF PASS psr_lane, 28 passed; SIGNOFF PASS psr_top, 30 passed,
+  with the record check against the figures above). The lane was built by
+  its own `make psr_lane-views` first, in the same checkout, and `make
+  signoff` found it up to date. The target fails, as it must, on the flat
+  timing check above.
 - The top's placed slack swung between +76 and -46.8 ps over runs before one
   setup repair was added after detailed placement. Every miss was on the
   core logic reset, which one register at the west end drives 700 um along
