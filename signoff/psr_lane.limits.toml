@@ -26,3 +26,9 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeram_256x64 = 3.0
+
+# Outline at RTL freeze: the 2.2:1 lane core that 52% starting utilization
+# gives (221.1 x 99.4 um), with its ring; revision B keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 23400

@@ -70,3 +70,10 @@ min = 4.0
 figure = "resolutions_per_ns"
 value = "bench_resolutions_per_cycle / period_ns"
 min = 4.24
+
+# Outline at RTL freeze: the 6:1 strip of four lanes in a row with 10 um
+# channels over the band (943.8 x 155.0 um core), with its ring; revision B
+# keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 151100
