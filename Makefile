@@ -26,10 +26,16 @@ help:
 	@echo "make psr_lane-image       picture of the placed lane"
 	@echo "make psr_lane-cts         clock tree and timing repair on it (4_cts.odb)"
 	@echo "make psr_lane-route       global route, detailed route and filler cells (5_route.odb)"
+	@echo "make psr_top-eco          ECO round on the routed top: its edits, placed and routed (6_1_fill.odb)"
+	@echo "make psr_top-eco-null     the ECO round with no edits, which must leave every wire as it was"
 	@echo "make psr_lane-final       final database and GDS (6_final.odb, 6_final.gds)"
 	@echo "make psr_lane-views       LEF, Liberty a corner, netlist, SPEF and SDC for the top"
 	@echo "make psr_lane-signoff     sign-off of the lane, into build/signoff/psr_lane"
 	@echo "make psr_lane-routed-image picture of the routed lane"
+	@echo "make psr_lane-revb        revision B of the lane, by ECO on its routed revision A database"
+	@echo "make psr_top-revb         revision B of the top, on the lane's revision B views"
+	@echo "make handoff              GDS, LEF, Liberty, netlist, SPEF and SDC of each level and revision"
+	@echo "make signoff              both revisions of both levels built, signed off and checked"
 	@echo "make ci                   the lane through placement, with every flow check"
 	@echo "make clean-psr_lane       remove the lane's build folder"
 	@echo "FLOW_VARIANT=NAME keeps a trial apart; any VAR=VALUE on the command line reaches ORFS and its stamps."
@@ -100,16 +106,30 @@ endef
 # Library scripts of the stages after placement, kept out of the earlier stamps
 backend_lib = flow/lib/clock_% flow/lib/write_%
 
+# eco_round LEVEL, VARIANT, EDITS, SETTINGS: an ECO round on the variant's
+# 5_route.odb, which writes 6_1_fill.odb and its SDC unless SETTINGS name
+# another ECO_OUTPUT
+eco_scripts = flow/eco/eco_round.tcl flow/eco/eco_procs.tcl
+eco_round = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(2) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=flow/eco/eco_round.tcl \
+  RUN_LOG_NAME_STEM=6_0_eco ECO_DATABASE=5_route.odb ECO_DATABASE_SDC=5_route.sdc \
+  ECO_EDITS="$(3)" $(4)
+
 # backend LEVEL: clock tree, routing, final database, GDS and views of a level
 # whose placement the level macro builds. The level's fragment may set
-# LEVEL_cts_inputs, LEVEL_route_inputs and LEVEL_final_inputs.
+# LEVEL_cts_inputs, LEVEL_route_inputs and LEVEL_final_inputs, and
+# LEVEL_eco_edits, the edit scripts of an ECO round on the routed database
+# (flow/eco/eco_round.tcl). With edits, the round writes 6_1_fill.odb and the
+# final stage starts from it; without, the final stage reads 5_route.odb.
 define backend
 $(1)_views := $(BUILD)/$(1)/views/$(FLOW_VARIANT)
 $(1)_view_files := $$(addprefix $$($(1)_views)/$(1),.lef .v .sdc \
   $$(foreach corner,slow typical fast,_$$(corner).lib _$$(corner).spef))
 $(1)_late_lib := $(sort $(wildcard flow/lib/clock_*.tcl))
 
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-views $(1)-signoff $(1)-routed-image
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-eco-null $(1)-final $(1)-views $(1)-signoff $(1)-routed-image
 $(1)-cts: $$($(1)_results)/4_cts.odb
 $(1)-route: $$($(1)_results)/5_route.odb
 $(1)-final: $$($(1)_results)/6_final.odb $$($(1)_results)/6_final.gds
@@ -121,7 +141,12 @@ $$($(1)_stamps)/cts: $$($(1)_stamps)/place FORCE
 $$($(1)_stamps)/route: $$($(1)_stamps)/cts FORCE
 	@$$(call stamp,$$@,$$< $$($(1)_route_inputs))
 
-$$($(1)_stamps)/final: $$($(1)_stamps)/route FORCE
+$(1)_final_after := $$(if $$($(1)_eco_edits),eco,route)
+
+$$($(1)_stamps)/eco: $$($(1)_stamps)/route FORCE
+	@$$(call stamp,$$@,$$< $$(eco_scripts) $$($(1)_eco_edits))
+
+$$($(1)_stamps)/final: $$($(1)_stamps)/$$($(1)_final_after) FORCE
 	@$$(call stamp,$$@,$$< $$($(1)_final_inputs))
 
 $$($(1)_stamps)/views: $$($(1)_stamps)/final FORCE
@@ -137,9 +162,29 @@ $$($(1)_results)/5_route.odb: $$($(1)_stamps)/route $$($(1)_results)/4_cts.odb
 	$$(call orfs,$(1),run RUN_SCRIPT=flow/lib/report_stage.tcl RUN_LOG_NAME_STEM=5_route_report \
 	  STAGE_DATABASE=5_route.odb STAGE_PARASITICS=extracted)
 
+ifeq ($$($(1)_final_after),route)
+$(1)-eco:
+	@echo "$(1) has no ECO edits in variant $(FLOW_VARIANT)"
+
 $$($(1)_results)/6_final.odb $$($(1)_results)/6_final.gds &: $$($(1)_stamps)/final $$($(1)_results)/5_route.odb
 	rm -f $$($(1)_results)/6_*
 	$$(call orfs,$(1),do-finish do-gds)
+else
+$(1)-eco: $$($(1)_results)/6_1_fill.odb
+
+$$($(1)_results)/6_1_fill.odb: $$($(1)_stamps)/eco $$($(1)_results)/5_route.odb
+	rm -f $$($(1)_results)/6_*
+	$$(call eco_round,$(1),$(FLOW_VARIANT),$$($(1)_eco_edits))
+
+$$($(1)_results)/6_final.odb $$($(1)_results)/6_final.gds &: $$($(1)_stamps)/final $$($(1)_results)/6_1_fill.odb
+	rm -f $$($(1)_results)/6_final.* $$($(1)_results)/6_1_merged.gds
+	cp $$($(1)_results)/6_1_fill.sdc $$($(1)_results)/6_final.sdc
+	$$(call orfs,$(1),do-6_report do-gds)
+endif
+
+# The round with no edits, which must leave every wire as it was
+$(1)-eco-null: $$($(1)_results)/5_route.odb
+	$$(call eco_round,$(1),$(FLOW_VARIANT),,ECO_OUTPUT=6_0_null RUN_LOG_NAME_STEM=6_0_null)
 
 # One session a corner: with several corners loaded, the fast view would get
 # the slow corner's clock-to-output.
@@ -169,6 +214,12 @@ $(eval $(call backend,psr_lane))
 
 # Top
 include flow/psr_top/rules.mk
+
+# Revision B
+include flow/revb.mk
+
+# Hand-off views
+include flow/handoff.mk
 
 # Landing checks (flow/ci.mk) and own checks (flow/checks.mk), after the levels
 include flow/ci.mk

@@ -1,0 +1,372 @@
+# Procedures of the ECO round
+
+# Extracted parasitics
+# The platform has one extraction rule set, read for each corner, since one
+# read_spef for both corners left fast-corner hold 6 ps off sign-off's.
+proc eco_read_parasitics { name } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report { title } {
+  puts "eco: timing at the $title"
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %s %s setup %.1f ps, hold %.1f ps" $title $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Cells, pins and nets of the database
+proc eco_snapshot { } {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] in {CORE_SPACER CORE_WELLTAP} } {
+      continue
+    }
+    dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    dict set pins [$bterm getName] $shapes
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    dict set nets [$net getName] [list [eco_net_terms $net] [eco_wire_signature $net]]
+  }
+  return [dict create cells $cells pins $pins nets $nets]
+}
+
+proc eco_net_terms { net } {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+
+# Every segment and via of a net's wire
+proc eco_wire_signature { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return none
+  }
+  set shapes {}
+  foreach shape [eco_wire_shapes $wire] {
+    lappend shapes [list [lindex $shape 0] [[lindex $shape 1] getName] {*}[lrange $shape 2 end]]
+  }
+  return [list [$wire length] $shapes]
+}
+
+# Cells added, removed, resized and moved since the snapshot
+proc eco_changes { start } {
+  set now [dict get [eco_snapshot] cells]
+  set before [dict get $start cells]
+  set changes [dict create added {} removed {} resized {} moved {}]
+  dict for {name state} $now {
+    if { ![dict exists $before $name] } {
+      dict lappend changes added $name
+    } else {
+      set old [dict get $before $name]
+      if { [lindex $old 0] ne [lindex $state 0] } {
+        dict lappend changes resized $name
+      }
+      if { [lrange $old 1 end] ne [lrange $state 1 end] } {
+        dict lappend changes moved $name
+      }
+    }
+  }
+  dict for {name state} $before {
+    if { ![dict exists $now $name] } {
+      dict lappend changes removed $name
+    }
+  }
+  dict set changes placed [lsort -unique [concat [dict get $changes added] \
+    [dict get $changes resized] [dict get $changes moved]]]
+  return $changes
+}
+
+# Legal places for the changed cells
+# Every other standard cell is locked, so that only the changed ones move.
+proc eco_place_changed { names } {
+  if { [llength $names] == 0 } {
+    return
+  }
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $names } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Nets whose terminals, wires, cells or pins changed
+# A repair that tries a buffer and takes it back leaves the net without its
+# wire, so such a net is routed again too.
+proc eco_touched_nets { start changes } {
+  set block [ord::get_db_block]
+  set before [dict get $start nets]
+  set touched {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    if { ![dict exists $before $name]
+      || [lindex [dict get $before $name] 0] ne [eco_net_terms $net]
+      || [lindex [dict get $before $name] 1] ne [eco_wire_signature $net] } {
+      dict set touched $name $net
+    }
+  }
+  foreach name [dict get $changes placed] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set pins_before [dict get $start pins]
+  foreach bterm [$block getBTerms] {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    if { $shapes ne [dict get $pins_before [$bterm getName]] && [$bterm getNet] != "NULL" } {
+      dict set touched [[$bterm getNet] getName] [$bterm getNet]
+    }
+  }
+  return [dict values $touched]
+}
+
+# Shapes of a net's wire: segments and vias, then the patches
+# The path iterator leaves out the router's patches (RECT in the DEF), which
+# eco_patches reads from the DEF once for every net.
+proc eco_wire_shapes { wire } {
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $iterator begin $wire
+  set shapes {}
+  while { [$iterator getNextPath $path] } {
+    while { [$iterator getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return $shapes
+}
+
+proc eco_patches { } {
+  set def $::env(RESULTS_DIR)/6_0_eco_patches.def
+  write_def $def
+  set tech [ord::get_db_tech]
+  set patches {}
+  set handle [open $def]
+  set in_nets 0
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {^NETS } $line] } {
+      set in_nets 1
+    } elseif { [regexp {^END NETS} $line] } {
+      break
+    } elseif { $in_nets } {
+      if { [regexp {^\s*- (\S+)} $line -> name] } {
+        set net $name
+      } elseif { [regexp {(\S+) \( (-?\d+) (-?\d+)\S* \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
+          -> layer x y x1 y1 x2 y2] } {
+        dict lappend patches $net [list rect [$tech findLayer $layer] \
+          [expr { $x + $x1 }] [expr { $y + $y1 }] [expr { $x + $x2 }] [expr { $y + $y2 }]]
+      }
+    }
+  }
+  close $handle
+  file delete $def
+  return $patches
+}
+
+# Detailed route of the touched nets alone
+# The router rips up and routes again every net that has a guide, and an
+# unguided net with wires breaks its first pass. Every other net is
+# therefore held for the run as a special net whose wire is detached and
+# copied into special wiring, which the router reads as fixed shapes.
+proc eco_route { touched report } {
+  if { [llength $touched] == 0 } {
+    puts "eco: no net to route"
+    return
+  }
+  set block [ord::get_db_block]
+  set patches [eco_patches]
+  set held {}
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || $net in $touched || [$net getWire] == "NULL" } {
+      continue
+    }
+    set wire [$net getWire]
+    set shapes [eco_wire_shapes $wire]
+    set name [$net getName]
+    if { [dict exists $patches $name] } {
+      lappend shapes {*}[dict get $patches $name]
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      odb::dbSBox_create $special {*}[lrange $shape 1 end] NONE
+      incr count
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire]
+  }
+  puts "eco: [llength $touched] nets routed, [llength $held] held with $count shapes"
+
+  # Pin access of the earlier route
+  # The router writes its access points back into the database at the end,
+  # and crashes there (dbITerm::setAccessPoint) on a database that holds
+  # those of an earlier run, so they are cleared first.
+  set indexes {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set index [$inst getPinAccessIdx]
+    if { ![dict exists $indexes [$master getName]] || [lindex [dict get $indexes [$master getName]] 1] < $index } {
+      dict set indexes [$master getName] [list $master $index]
+    }
+  }
+  dict for {name pair} $indexes {
+    lassign $pair master last
+    for {set index 0} {$index <= $last} {incr index} {
+      $master clearPinAccess $index
+    }
+  }
+  foreach iterm [$block getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach point [$bpin getAccessPoints] {
+        odb::dbAccessPoint_destroy $point
+      }
+    }
+  }
+
+  set arguments ""
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $report -verbose 1 {*}$arguments
+
+  foreach pair $held {
+    lassign $pair net wire
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+  foreach net $touched {
+    if { [$net getWire] == "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 } {
+      error "eco: [$net getName] has no wire after detailed routing"
+    }
+  }
+
+  # Violations left by the router
+  set violations 0
+  if { [file exists $report] } {
+    set handle [open $report]
+    while { [gets $handle line] >= 0 } {
+      if { [string match "violation type:*" [string trim $line]] } {
+        incr violations
+      }
+    }
+    close $handle
+  }
+  puts "eco: $violations routing violations"
+  if { $violations } {
+    error "eco: $violations routing violations ($report)"
+  }
+}
+
+proc eco_summary { start changes touched report } {
+  set block [ord::get_db_block]
+  set before [dict get $start nets]
+  set rerouted 0
+  set altered {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    if { $net in $touched } {
+      incr rerouted
+    } elseif { [dict exists $before $name]
+      && [lindex [dict get $before $name] 1] ne [eco_wire_signature $net] } {
+      lappend altered $name
+    }
+  }
+  set cells [dict size [dict get $start cells]]
+  set handle [open $report w]
+  foreach key {added removed resized moved} {
+    puts $handle [format "cells_%s %d" $key [llength [dict get $changes $key]]]
+  }
+  set share [expr { 100.0 * ([llength [dict get $changes added]] + [llength [dict get $changes moved]]) / $cells }]
+  puts $handle [format "cells_start %d" $cells]
+  puts $handle [format "added_or_moved_pct %.2f" $share]
+  puts $handle "nets_rerouted $rerouted"
+  puts $handle "nets_altered_untouched [llength $altered]"
+  foreach key {added removed resized moved} {
+    foreach name [dict get $changes $key] {
+      puts $handle "$key $name"
+    }
+  }
+  foreach name $altered {
+    puts $handle "altered $name"
+    puts $handle "  before [lindex [dict get $before $name] 1]"
+    puts $handle "  after  [eco_wire_signature [$block findNet $name]]"
+  }
+  close $handle
+  puts [exec head -9 $report]
+  return [llength $altered]
+}

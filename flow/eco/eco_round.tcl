@@ -1,0 +1,70 @@
+# ECO round on a routed database
+source $::env(SCRIPTS_DIR)/load.tcl
+source flow/eco/eco_procs.tcl
+erase_non_stage_variables route
+set output [expr { [env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "6_1_fill" }]
+
+# Database and constraints
+# A revision with constraints of its own reads them in place of the ones that
+# the database was routed with, once the wires are extracted, since its port
+# budgets count from the mean clock arrival at the registers. OpenSTA can't
+# drop an input delay with a reference pin, so the routed SDC is not read
+# at all then. The result's SDC is written before the edits, which may add
+# repair targets of their own.
+if { [env_var_exists_and_non_empty ECO_SDC] } {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$::env(ECO_DATABASE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  eco_read_parasitics ${output}_start
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+} else {
+  load_design $::env(ECO_DATABASE) $::env(ECO_DATABASE_SDC)
+  eco_read_parasitics ${output}_start
+}
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
+set block [ord::get_db_block]
+
+# Start state
+eco_report start
+remove_fillers
+set start [eco_snapshot]
+
+# Edits
+# Each edit script runs with the routed wires extracted. Repairs see new and
+# changed nets through the incremental global route.
+global_route -start_incremental
+foreach script $::env(ECO_EDITS) {
+  puts "eco: $script"
+  source $script
+}
+
+# Placement of added, resized and moved cells
+set changes [eco_changes $start]
+eco_place_changed [dict get $changes placed]
+
+# Wires of the nets that the edits touched
+set touched [eco_touched_nets $start $changes]
+foreach net $touched {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+eco_route $touched $::env(REPORTS_DIR)/${output}_route_drc.rpt
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Result
+eco_read_parasitics ${output}_end
+eco_report end
+set altered [eco_summary $start $changes $touched $::env(REPORTS_DIR)/$output.rpt]
+if { $altered } {
+  orfs_write_db $::env(RESULTS_DIR)/${output}_failed.odb
+  error "eco: $altered untouched nets have other wires than before ($::env(REPORTS_DIR)/$output.rpt)"
+}
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
