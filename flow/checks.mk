@@ -49,29 +49,88 @@ check-faults: $(check_lane_database) $(check_top_database)
 	tests/vt_share_unreadable.sh $(word 1,$^) $(CHECKS)/vt_share_unreadable
 	tests/flat_timing_missing.sh $(CHECKS)/flat_timing_missing
 	tests/ir_sum_faults.sh $(signoff_out)/psr_lane/report.json $(CHECKS)/ir_sum_faults
+	tests/top_lane_abstract_missing.sh $(LANE_VIEWS) $(CHECKS)/top_lane_abstract_missing
+	tests/top_lane_count_fault.sh $(psr_top_results) $(LANE_VIEWS) $(CHECKS)/top_lane_count_fault
+	tests/top_scan_clock_fault.sh $(psr_top_results) $(CHECKS)/top_scan_clock_fault
+	tests/one_command_fault.sh $(CHECKS)/one_command_fault
+
+# Revision B
+# The ECO writes each level's revision B database beside its revision A
+# start, and the levels' sign-off runs are psr_lane_revb and psr_top_revb.
+revb_lane_start = $(BUILD)/psr_lane/results/asap7/psr_lane/base/6_final.odb
+revb_top_start = $(BUILD)/psr_top/results/asap7/psr_top/base/6_final.odb
+revb_lane_database = $(BUILD)/psr_lane/results/asap7/psr_lane/revb/6_final.odb
+revb_top_database = $(BUILD)/psr_top/results/asap7/psr_top/revb/6_final.odb
+
+.PHONY: checks-revb check-scan-psr_lane_revb check-scan-psr_top_revb check-flat-timing-revb check-ir-sum-revb \
+  check-floorplan-psr_lane_revb check-floorplan-psr_top_revb check-eco-limits-psr_lane check-eco-limits-psr_top \
+  check-faults-revb
+checks-revb: check-scan-psr_lane_revb check-scan-psr_top_revb check-flat-timing-revb check-ir-sum-revb \
+  check-floorplan-psr_lane_revb check-floorplan-psr_top_revb check-eco-limits-psr_lane check-eco-limits-psr_top
+
+check-scan-psr_lane_revb: $(revb_lane_database)
+	scripts/scan_shift/run.sh psr_lane $< $(CHECKS)/scan_shift/psr_lane_revb
+
+check-scan-psr_top_revb: $(revb_top_database) $(revb_lane_database)
+	scripts/scan_shift/run.sh psr_top $< $(CHECKS)/scan_shift/psr_top_revb $(word 2,$^)
+
+check-flat-timing-revb:
+	REVISION=B scripts/check_flat_timing.sh $(signoff_out)/psr_top_revb $(signoff_out)/psr_lane_revb \
+	  $(CHECKS)/flat_timing_revb
+
+check-ir-sum-revb:
+	REVISION=B tclsh scripts/check_ir_sum.tcl $(signoff_out)/psr_lane_revb/report.json \
+	  $(signoff_out)/psr_top_revb/report.json
+
+check-floorplan-psr_lane_revb: $(revb_lane_database) $(revb_lane_start)
+	REVISION=B LEVEL=psr_lane DATABASE=$< START=$(word 2,$^) \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+check-floorplan-psr_top_revb: $(revb_top_database) $(revb_top_start)
+	REVISION=B LEVEL=psr_top DATABASE=$< START=$(word 2,$^) \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+check-eco-limits-psr_lane: $(revb_lane_start) $(revb_lane_database)
+	START=$< FINAL=$(word 2,$^) openroad -exit -no_init -threads 1 scripts/check_eco_limits.tcl
+
+check-eco-limits-psr_top: $(revb_top_start) $(revb_top_database)
+	START=$< FINAL=$(word 2,$^) openroad -exit -no_init -threads 1 scripts/check_eco_limits.tcl
+
+# The revision B checks, each seen to fail on a bad input
+# Both plant their faults in scratch copies of the revision A databases.
+check-faults-revb: $(revb_lane_start) $(revb_top_start)
+	tests/eco_limits_fault.sh $(word 1,$^) $(CHECKS)/eco_limits_fault
+	tests/floorplan_revb_faults.sh $(word 2,$^) $(CHECKS)/floorplan_revb_faults
 
 # Whole sign-off
-# Every level is built to GDS and views from the committed files, the top on
-# the lane's routed views. LANE_SOURCE goes into the sub-makes' environment,
-# because on their command line it would enter every stamp. The lane's
-# sign-off runs while the top is built. Then the top's sign-off and our own
+# Every level of both revisions is built to GDS and views from the committed
+# files, the top on the lane's routed views, revision B by its ECO on
+# revision A's routed databases. LANE_SOURCE goes into the sub-makes'
+# environment, because on their command line it would enter every stamp.
+# The lane's two sign-off runs go while the top is built, and the top's two
+# runs side by side after them, each with SIGNOFF_CORES threads. Then our own
 # checks, with -k so that every failure shows. A run that ends SIGNOFF OPEN
 # exits 0, so we require SIGNOFF PASS on the last line of each.
-.PHONY: signoff signoff-psr_lane-verdict signoff-psr_top-verdict
+SIGNOFF_CORES ?= $(NUM_CORES)
+.PHONY: signoff signoff-psr_lane-verdict signoff-psr_top-verdict signoff-psr_lane_revb-verdict \
+  signoff-psr_top_revb-verdict
 signoff:
-	$(MAKE) --no-print-directory psr_lane-views
-	$(MAKE) --no-print-directory signoff-psr_lane-verdict >$(BUILD)/signoff_psr_lane.make.log 2>&1 & lane=$$!; \
-	  LANE_SOURCE=routed $(MAKE) --no-print-directory psr_top-final psr_top-views; top=$$?; \
-	  wait $$lane; lane=$$?; cat $(BUILD)/signoff_psr_lane.make.log; \
-	  LANE_SOURCE=routed $(MAKE) --no-print-directory -k signoff-psr_top-verdict checks; checks=$$?; \
-	  echo "make signoff: lane sign-off $$lane, top build $$top, top sign-off and checks $$checks (0 is a pass)"; \
-	  [ $$lane -eq 0 ] && [ $$top -eq 0 ] && [ $$checks -eq 0 ]
+	$(MAKE) --no-print-directory psr_lane-views psr_lane-revb-views
+	$(MAKE) --no-print-directory signoff-psr_lane-verdict signoff-psr_lane_revb-verdict \
+	  >$(BUILD)/signoff_psr_lane.make.log 2>&1 & lane=$$!; \
+	  LANE_SOURCE=routed $(MAKE) --no-print-directory psr_top-final psr_top-views psr_top-revb psr_top-revb-views; \
+	  top=$$?; wait $$lane; lane=$$?; cat $(BUILD)/signoff_psr_lane.make.log; \
+	  LANE_SOURCE=routed $(MAKE) --no-print-directory -k -j 2 signoff-psr_top-verdict signoff-psr_top_revb-verdict; \
+	  top_signoff=$$?; \
+	  LANE_SOURCE=routed $(MAKE) --no-print-directory -k checks checks-revb; checks=$$?; \
+	  echo "make signoff: lane sign-off $$lane, top build $$top, top sign-off $$top_signoff, checks $$checks (0 is a pass)"; \
+	  [ $$lane -eq 0 ] && [ $$top -eq 0 ] && [ $$top_signoff -eq 0 ] && [ $$checks -eq 0 ]
 
 # signoff_run LEVEL: a whole run of the level's configuration, logged
 # SIGNOFF_OPTIONS is for a trial, such as --out to keep the level's folder.
 SIGNOFF_OPTIONS ?=
 signoff_run = mkdir -p $(CHECKS) && \
-  signoff run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_OPTIONS) | tee $(CHECKS)/signoff_$(1).log; \
+  signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) | tee $(CHECKS)/signoff_$(1).log; \
   verdict=$$(tail -n 1 $(CHECKS)/signoff_$(1).log); \
   case "$$verdict" in "SIGNOFF PASS $(1):"*) ;; *) echo "$(1) is not signed off: $$verdict"; exit 1 ;; esac
 
@@ -80,3 +139,9 @@ signoff-psr_lane-verdict:
 
 signoff-psr_top-verdict:
 	$(call signoff_run,psr_top)
+
+signoff-psr_lane_revb-verdict:
+	$(call signoff_run,psr_lane_revb)
+
+signoff-psr_top_revb-verdict:
+	$(call signoff_run,psr_top_revb)

@@ -1,13 +1,20 @@
 #!/bin/sh
 # Flat timing of psr_top and its four lanes, both modes at SS, TT and FF
 # Usage: scripts/check_flat_timing.sh TOP_DIR LANE_DIR WORK_DIR
-# TOP_DIR and LANE_DIR are the levels' sign-off folders.
+# TOP_DIR and LANE_DIR are the levels' sign-off folders. REVISION=B times
+# them with revision B's constraints.
 set -u
 top=$1
 lane=$2
 work=$3
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 mkdir -p "$work"
+
+case ${REVISION:-A} in
+  A) constraints=constraints/psr_top ;;
+  B) constraints=constraints/psr_top_revb ;;
+  *) echo "FLAT TIMING FAIL: no revision $REVISION"; exit 1 ;;
+esac
 
 corners="SS TT FF"
 missing=""
@@ -16,6 +23,9 @@ for level in "$top" "$lane"; do
   for corner in $corners; do
     [ -s "$level/parasitics/$corner.spef" ] || missing="$missing $level/parasitics/$corner.spef"
   done
+done
+for mode in func shift; do
+  [ -s "$constraints.$mode.sdc" ] || missing="$missing $constraints.$mode.sdc"
 done
 if [ -n "$missing" ]; then
   echo "FLAT TIMING FAIL: missing$missing"
@@ -44,7 +54,7 @@ for corner in $corners; do
     log=$work/${mode}_$corner.log
     TOP_NETLIST=$top/layout/final.v TOP_SPEF=$top/parasitics/$corner.spef \
     LANE_NETLIST=$lane/layout/final.v LANE_SPEF=$lane/parasitics/$corner.spef \
-    LIBERTY=$liberty MODE=$mode CORNER=$corner \
+    LIBERTY=$liberty MODE=$mode CORNER=$corner SDC=$constraints.$mode.sdc \
       timeout 1800 sta -no_init -no_splash -threads 1 -exit scripts/check_flat_timing.tcl >"$log" 2>&1
     status=$?
     grep -E "^(pass|FAIL|FIGURE|Error)" "$log"

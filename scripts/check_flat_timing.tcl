@@ -6,6 +6,7 @@
 #   LIBERTY   the corner's Liberty files, separated by spaces
 #   MODE      func or shift
 #   CORNER    SS, TT or FF
+#   SDC       the top's constraints of the mode
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -57,7 +58,7 @@ sta::set_path_divider /
 # The tree is built, so the SDC measures its port budgets from the mean
 # arrival at the registers of both levels.
 set ::clock_tree_built 1
-read_sdc constraints/psr_top.$mode.sdc
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 # The lane's SRAM views are typical-only as well, so their delays carry 10%
 # each way here, as the lane's own constraints give them.

@@ -4,13 +4,34 @@
 #   LEVEL     psr_lane or psr_top
 #   DATABASE  the placed database
 #   FAULT     optional: a deliberate fault planted in memory before the checks,
-#             so that each check can be seen to fail (see tests/floorplan_faults.sh)
+#             so that each check can be seen to fail (see tests/floorplan_faults.sh
+#             and tests/floorplan_revb_faults.sh)
+#   REVISION  optional: A (default) or B, whose result2_* and result3_* pins
+#             are on the east edge
+#   START     for revision B: the routed revision A database, whose pins the
+#             others must keep
 # Prints one line per check and ends with FLOORPLAN PASS or FLOORPLAN FAIL.
 
 set level $::env(LEVEL)
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set failures 0
+
+set revision [expr { [info exists ::env(REVISION)] ? $::env(REVISION) : "A" }]
+if { $revision ni {A B} } {
+  error "check_floorplan: no revision $revision"
+}
+if { $revision eq "B" } {
+  if { ![info exists ::env(START)] || ![file readable $::env(START)] } {
+    error "check_floorplan: revision B needs START, the revision A database"
+  }
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(START)
+  set start_block [[$start_db getChip] getBlock]
+  if { [$start_block getName] ne [$block getName] } {
+    error "check_floorplan: START is [$start_block getName], not [$block getName]"
+  }
+}
 
 proc result { name ok detail } {
   global failures
@@ -92,6 +113,23 @@ set targets(psr_top) {
 }
 array set target $targets($level)
 
+# Revision B moves the result ports of pipes 2 and 3 to the east edge
+set moved_ports [expr { $revision eq "B" && $level eq "psr_top" ? {result2_* result3_*} : {} }]
+set pins {}
+foreach {pattern edge} $target(pins) {
+  lappend pins $pattern [expr { $pattern in $moved_ports ? "east" : $edge }]
+}
+set target(pins) $pins
+
+proc moved_port { name } {
+  foreach pattern $::moved_ports {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Deliberate faults, planted in memory only
 set fault [expr { [info exists ::env(FAULT)] ? $::env(FAULT) : "" }]
 proc first_macro { } {
@@ -149,6 +187,32 @@ switch $fault {
   }
   layer {
     set ::env(FLOW_CONFIG_OVERRIDE) M9
+  }
+  east_order {
+    # Swap the first two label bits of pipe 2 on the east edge
+    set first_pin [lindex [[$block findBTerm {result2_label[0]}] getBPins] 0]
+    set second_pin [lindex [[$block findBTerm {result2_label[1]}] getBPins] 0]
+    set first [lindex [$first_pin getBoxes] 0]
+    set second [lindex [$second_pin getBoxes] 0]
+    set first_box [list [$first getTechLayer] [$first xMin] [$first yMin] [$first xMax] [$first yMax]]
+    set second_box [list [$second getTechLayer] [$second xMin] [$second yMin] [$second xMax] [$second yMax]]
+    odb::dbBox_destroy $first
+    odb::dbBox_destroy $second
+    odb::dbBox_create $first_pin {*}$second_box
+    odb::dbBox_create $second_pin {*}$first_box
+  }
+  pin_moved {
+    # Shift the first lookup pin by one track along the north edge
+    foreach bterm [$block getBTerms] {
+      if { [string match lookup* [$bterm getName]] } {
+        break
+      }
+    }
+    set pin [lindex [$bterm getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set shape [list [$box getTechLayer] [expr { [$box xMin] + 48 }] [$box yMin] [expr { [$box xMax] + 48 }] [$box yMax]]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $pin {*}$shape
   }
   default { error "check_floorplan: no fault $fault" }
 }
@@ -226,6 +290,133 @@ foreach bterm [$block getBTerms] {
 }
 result pin_edges [expr { ![llength $wrong] }] \
   [expr { [llength $wrong] ? [join [lrange $wrong 0 9] {; }] : "$counted signal pins on their planned edges" }]
+
+# Revision B pins
+# The moved ports keep each bus in bit order along the east edge, on the west
+# edge's layers and pin size, and no closer together than the pins of any
+# other edge. Every other pin keeps its revision A shape.
+proc pin_shape { bterm } {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc edge_of { shape die } {
+  lassign $shape layer x0 y0 x1 y1
+  if { $y1 >= [$die yMax] } { return north }
+  if { $y0 <= [$die yMin] } { return south }
+  if { $x0 <= [$die xMin] } { return west }
+  if { $x1 >= [$die xMax] } { return east }
+  return none
+}
+
+# Least distance between neighboring pin centers along one edge
+proc least_pitch { centers } {
+  set centers [lsort -integer $centers]
+  set least ""
+  for { set index 1 } { $index < [llength $centers] } { incr index } {
+    set step [expr { [lindex $centers $index] - [lindex $centers [expr { $index - 1 }]] }]
+    if { $least eq "" || $step < $least } {
+      set least $step
+    }
+  }
+  return $least
+}
+
+if { [llength $moved_ports] } {
+  set east {}
+  set buses [dict create]
+  set other_centers [dict create]
+  set west_layers {}
+  set other_sizes {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]] } {
+      continue
+    }
+    set shape [pin_shape $bterm]
+    lassign $shape layer x0 y0 x1 y1
+    set edge [edge_of $shape $die]
+    if { [moved_port [$bterm getName]] } {
+      if { $edge eq "east" } {
+        lappend east [list [$bterm getName] $layer [expr { $x1 - $x0 }] [expr { $y1 - $y0 }] [expr { ($y0 + $y1) / 2 }]]
+        if { [regexp {^(.+)\[(\d+)\]$} [$bterm getName] -> bus bit] } {
+          dict lappend buses $bus [list $bit [expr { ($y0 + $y1) / 2 }]]
+        }
+      }
+      continue
+    }
+    if { $edge in {north south} } {
+      dict lappend other_centers $edge [expr { ($x0 + $x1) / 2 }]
+      lappend other_sizes [list [expr { $y1 - $y0 }] [expr { $x1 - $x0 }]]
+    } elseif { $edge in {east west} } {
+      dict lappend other_centers $edge [expr { ($y0 + $y1) / 2 }]
+      lappend other_sizes [list [expr { $x1 - $x0 }] [expr { $y1 - $y0 }]]
+      if { $edge eq "west" } {
+        lappend west_layers $layer
+      }
+    }
+  }
+  set west_layers [lsort -unique $west_layers]
+  set other_sizes [lsort -unique $other_sizes]
+  set pitch ""
+  dict for {edge centers} $other_centers {
+    set least [least_pitch $centers]
+    if { $least ne "" && ($pitch eq "" || $least < $pitch) } {
+      set pitch $least
+    }
+  }
+
+  set problems {}
+  if { ![llength $east] } {
+    lappend problems "no moved port is on the east edge"
+  }
+  foreach entry $east {
+    lassign $entry name layer depth width center
+    if { $layer ni $west_layers } {
+      lappend problems "$name on $layer, the west edge uses $west_layers"
+    }
+    if { [list $depth $width] ni $other_sizes } {
+      lappend problems "$name is [um $depth] x [um $width] um, unlike the other pins"
+    }
+  }
+  dict for {bus bits} $buses {
+    set centers [lmap entry [lsort -integer -index 0 $bits] { lindex $entry 1 }]
+    set rising [expr { [lsort -integer $centers] eq $centers }]
+    set falling [expr { [lsort -integer -decreasing $centers] eq $centers }]
+    if { !$rising && !$falling || [llength [lsort -unique $centers]] != [llength $centers] } {
+      lappend problems "$bus is not in bit order along the east edge"
+    }
+  }
+  set east_pitch [least_pitch [lmap entry $east { lindex $entry 4 }]]
+  if { $pitch eq "" } {
+    lappend problems "no other edge has two pins to take a pitch from"
+  } elseif { $east_pitch ne "" && $east_pitch < $pitch } {
+    lappend problems "east pins [um $east_pitch] um apart, the other edges at least [um $pitch] um"
+  }
+  result east_pins [expr { ![llength $problems] }] \
+    [expr { [llength $problems] ? [join [lrange $problems 0 4] {; }] : \
+      "[llength $east] pins of [dict size $buses] buses in bit order on $west_layers, at least [um $east_pitch] um apart (other edges [um $pitch] um)" }]
+}
+
+if { $revision eq "B" } {
+  set moved {}
+  set kept 0
+  foreach bterm [$start_block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} || [moved_port [$bterm getName]] } {
+      continue
+    }
+    set other [$block findBTerm [$bterm getName]]
+    if { $other == "NULL" || ![llength [$other getBPins]] } {
+      lappend moved "[$bterm getName] is gone"
+    } elseif { [pin_shape $bterm] ne [pin_shape $other] } {
+      lappend moved "[$bterm getName] was [pin_shape $bterm], is [pin_shape $other]"
+    } else {
+      incr kept
+    }
+  }
+  result pins_kept [expr { ![llength $moved] && $kept }] \
+    [expr { [llength $moved] ? "[llength $moved] pins moved: [join [lrange $moved 0 4] {; }]" : \
+      "$kept pins in their revision A places" }]
+}
 
 # Macros: count, orientation facing the logic, flush with a core edge
 set center [expr { ([$core xMin] + [$core xMax]) / 2 }]

@@ -1,7 +1,7 @@
 # Static IR drop of the lane and the top added, against 3% on each rail
 #
 # tclsh scripts/check_ir_sum.tcl LANE_REPORT TOP_REPORT, the report.json of
-# each level's whole sign-off run
+# each level's whole sign-off run; REVISION=B reads the revision B runs
 
 package require json
 
@@ -74,8 +74,9 @@ proc drops { level file } {
 if { $argc != 2 } {
   stop "usage: tclsh scripts/check_ir_sum.tcl LANE_REPORT TOP_REPORT"
 }
-lassign [drops psr_lane [lindex $argv 0]] lane_worst lane_rails
-lassign [drops psr_top [lindex $argv 1]] top_worst top_rails
+set suffix [expr { [info exists ::env(REVISION)] && $::env(REVISION) eq "B" ? "_revb" : "" }]
+lassign [drops psr_lane$suffix [lindex $argv 0]] lane_worst lane_rails
+lassign [drops psr_top$suffix [lindex $argv 1]] top_worst top_rails
 
 # Sum on each rail
 # A rail's drops add where both levels name it. Otherwise we add the worst

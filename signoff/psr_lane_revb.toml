@@ -1,0 +1,106 @@
+# Lane partition, revision B
+include = "signoff/psr_lane.limits.toml"
+design = "designs/psr_lane.json"
+
+# The lane's SID and member banks
+[[macro]]
+name = "fakeram_256x64"
+
+# The neighbor tables of the top, which the bench simulates around the lane
+[[macro]]
+name = "fakeram7_256x32"
+
+# The ECO starts from the routed revision A database and keeps its synthesis
+[files]
+synth = "build/psr_lane/results/asap7/psr_lane/base/1_2_yosys.v"
+odb = "build/psr_lane/results/asap7/psr_lane/revb/6_final.odb"
+gds = "build/psr_lane/results/asap7/psr_lane/revb/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/psr_lane_revb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psr_lane_revb.shift.sdc"]
+
+# What the late change freezes
+# Placement is left out, because the ECO may move up to 2% of the cells;
+# scripts/check_eco_limits.tcl counts them and holds the SRAM places.
+[frozen]
+start = "build/psr_lane/results/asap7/psr_lane/base/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+
+# At most 2% of the instances added or moved
+# placed_cells counts revision B's cells without fill, taps and macros, and
+# the frozen figures leave fill out, so revision A's count is placed_cells
+# less the added cells plus the removed ones.
+[[goal]]
+figure = "eco_added_moved_pct"
+value = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 2
+
+# Scan is stitched by the flow after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches four chains by placement; the RTL ties scan_out low"
+
+# Flags that only the top sets
+[[allow]]
+what = "constant_output"
+names = ["member_flags[5]", "member_flags[6]"]
+reason = "neighbor invalid and outside the block are decided at the top, so the lane holds these two bits at 0 (interface specification, Lane ports)"
+
+# Electrical environment: the top's drivers and loads
+[[timing.port]]
+name = ["core_clk", "lookup*", "cfg_req_*", "core_rst_n", "scan_in*", "scan_en"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["member_*", "cfg_rsp_*", "scan_out*"]
+load_ff = 5
+
+# Budgets derived from the top's (Navarrete-PSR specification, section Budgets)
+# The lookup budget follows the top's 472 ps of revision B, with the same
+# 73 ps for the top's port buffer and wire.
+[[timing.port]]
+name = "lookup*"
+input_ns = [0.0, 0.545]
+
+[[timing.port]]
+name = "member_*"
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "cfg_req_*"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "cfg_rsp_*"
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
