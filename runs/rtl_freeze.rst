@@ -49,3 +49,154 @@ Coverage runs in CI through ``make ci-function``. The two mutants that
 survive at the top stand in the README's open list. From here on, an RTL
 change needs a reason from a report, a review or a failing test, given in its
 commit and in a record here.
+
+Top mutants that survive
+------------------------
+
+Two mutants survive the top's function sign-off, both in ``u_lane0``. No
+input that the interface specification allows at the top's ports tells
+either of them apart from the design, so no bench case was added. Instead
+each has a proof below, the first with a formal check. The function sign-off
+was run again on the RTL, bench and configuration of this record's commit,
+with two threads and its own output folder::
+
+   signoff run signoff/psr_top.toml --only lock,design,bench,coverage,mutants -j 2 --out <folder>
+
+Its lines::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 35 s
+   PASS  bench        14 of 14 items passed, 293 s
+   PASS  coverage     3 of 3 items passed, 324 s
+   PASS  mutants      2 of 2 items passed, 1042 s
+           note: survivor 4 (all): rtl/lane/psr_lane_config.sv:68: '!pending' stuck at 1, in the logic of u_lane0.u_config.accept
+           note: survivor 96 (control): rtl/lane/psr_lane.sv:279: u_lane0.u_config.reset_n stuck at 1 in 'if (!reset_n) begin', in the logic of u_lane0.entry_live
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (psr_top)
+     - At freeze
+     - This run
+   * - Lines covered
+     - 100%
+     - 100%
+   * - Branches covered
+     - 99.4%
+     - 99.4%
+   * - Mutants caught
+     - 96.7% (29 of 30)
+     - 96.7% (29 of 30)
+   * - Control mutants caught
+     - 95.0% (19 of 20)
+     - 95.0% (19 of 20)
+   * - Survivors
+     - 4 and 96
+     - 4 and 96
+
+Mutant 4: the agent takes a command while it holds one
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without its ``!pending`` term, ``accept`` in ``psr_lane_config`` is
+``cfg_req_valid && !access_done``. The mutant therefore differs from the
+design only in a cycle in which ``cfg_req_valid`` and ``pending`` are both
+high, and that cycle never comes. Lane k's ``cfg_req_valid`` is ``lane_valid``
+of its broadcast stage, the engine's ``command_valid`` passed east through one
+register for each stage up to stage k and gated by the command's lane. The
+engine raises ``command_valid`` only while ``outstanding`` is low, sets
+``outstanding`` with it and clears it on ``reply_done``. Stage 0 sends that
+done only when every stage to the east has sent its own, and for a command to
+lane k, stage k's own part is the lane's ``cfg_rsp_done`` (or ``local_seen``,
+which holds it). The lane raises ``cfg_rsp_done`` in the cycle after
+``finish_now`` or ``access_done``, when ``pending`` is already low, so the
+next command reaches lane k at least 2k+3 cycles after ``pending`` fell. The
+engine's ``outstanding``, the stages and the lanes are all reset by
+``core_logic_reset_n``, so no reset leaves a lane pending while the engine is
+free.
+
+``tests/one_command.sby`` proves this for each lane. It binds the assertion
+``!(cfg_req_valid && pending)`` into every ``psr_lane_config``
+(``tests/cases/one_command_check.sv``), checked from the first edge that
+finds the lane in reset, and keeps one lane's assertion in each task. The
+lookups' bank demand, the FIFOs' core side, the stop, the core resets and
+every done but the lane's own are cut points, so the proof covers all their
+behaviors::
+
+   sby -f -j 2 --prefix <folder>/one_command tests/one_command.sby
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Engine
+     - Result
+     - Time
+   * - lane0
+     - abc pdr
+     - PASS
+     - 32 s
+   * - lane1
+     - abc pdr
+     - PASS
+     - 33 s
+   * - lane2
+     - abc pdr
+     - PASS
+     - 35 s
+   * - lane3
+     - abc pdr
+     - PASS
+     - 64 s
+
+The first version of the proof left the lookups' bank numbers connected,
+which kept the range tables in its cone, and the lane 3 task was still open
+after 13 minutes. We stopped it and freed ``index_sum`` and ``slot_number``
+as well.
+
+The proof was seen to fail. ``tests/one_command_fault.sh`` lets the engine
+send the words of a write without waiting for their done, in a copy of the
+RTL, and the lane 0 task then fails::
+
+   summary:   failed assertion psr_top.\u_lane0.u_config.u_one_command.one_command at one_command_check.sv:21.7-21.57 step 5
+   DONE (FAIL, rc=2)
+
+A further trial, not kept as a test, also freed lane 0's own done and failed
+at step 11, which shows that the cut points do reach the stage's logic.
+
+Mutant 96: ``entry_live`` without its reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant loads ``entry_live`` from ``index_live`` in every cycle, reset or
+not. It differs from the design only at the first edge of a lane reset,
+where ``entry_live`` takes ``index_live`` instead of 0. At the second edge
+``index_live`` is already 0 in both, so from then on ``entry_live`` agrees.
+The one cycle in between reaches three places, and none of them reaches a
+port:
+
+- The status counters (``corrected_event`` and ``uncorrectable_event``).
+  ``counter_update`` includes ``!reset_n`` and the reset branch wins, so the
+  second reset edge clears them in both.
+- ``decoded_live``, which the second reset edge clears.
+- Bits 1 to 3 of ``decoded_flags``, which have no reset. They travel down
+  ``slot_flags``, ``read_flags`` and ``member_flags`` beside
+  ``decoded_valid``, ``slot_valid``, ``read_valid`` and ``member_valid``,
+  which are 0 for that slot because the reset cleared it. ``psr_translate`` masks ``member_needs_table``
+  with ``member_valid``, so the neighbor table's arbitration is unchanged,
+  and it clears every result output when ``lookup_valid`` is low.
+
+This needs a lane reset of at least two cycles. ``core_logic_reset_n`` is
+``logic_delay[7]``, low for as many cycles as the synchronizer of
+``core_rst_n`` is, and the interface specification requires ``core_rst_n``
+low for at least 34 ``core_clk`` cycles, which gives at least 33. A pulse on
+``core_rst_n`` that spans exactly one ``core_clk`` edge would give a
+one-cycle lane reset, and by our reading of the RTL the mutant could then
+count a lookup that the reset dropped in the corrected or uncorrectable
+counter of the status word. This was not simulated. The
+specification does not support such a pulse, and the bench applies only
+supported resets, so it has no case for it. In the sign-off run the mutant
+passed all ten runs, the three reset runs among them, with resets at the
+minimum length in mid-traffic.
+
+No formal check was made for this mutant. A miter of two lanes would have to
+share the twelve SRAM outputs and the range tables' state between the
+copies, which we did not build.
