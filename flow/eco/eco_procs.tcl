@@ -1,13 +1,15 @@
 # Procedures of the ECO round
 
-# Extracted parasitics
+# Extracted parasitics of a database on disk
+# The extraction runs in a session of its own (flow/eco/eco_extract.tcl).
 # The platform has one extraction rule set, read for each corner, since one
 # read_spef for both corners left fast-corner hold 6 ps off sign-off's.
-proc eco_read_parasitics { name } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc eco_read_parasitics { database name } {
   set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
+  set ::env(ECO_EXTRACT_DATABASE) $database
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    flow/eco/eco_extract.tcl >@ stdout 2>@ stderr
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
   }
@@ -22,6 +24,45 @@ proc eco_report { title } {
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Placement estimates for some nets, extracted wires for the rest
+# An edit that moves a net's pins leaves that net's extracted parasitics
+# stale. The repairs would then time it by its old route, so it gets a
+# placement estimate, and every other net reads the start's SPEF again
+# without it. New nets have no SPEF entry to drop.
+proc eco_estimate_nets { nets name } {
+  set names {}
+  foreach net $nets {
+    dict set names [$net getName] 1
+  }
+  set source [open $::env(RESULTS_DIR)/${name}_start.spef]
+  set spef $::env(RESULTS_DIR)/${name}_kept.spef
+  set copy [open $spef w]
+  set ids {}
+  set keep 1
+  while { [gets $source line] >= 0 } {
+    if { [regexp {^(\*\d+) (\S+)$} $line -> id net] } {
+      if { [dict exists $names [string map {\\ {}} $net]] || [dict exists $names $net] } {
+        dict set ids $id 1
+      }
+    } elseif { [regexp {^\*D_NET (\S+)} $line -> id] } {
+      set keep [expr { ![dict exists $ids $id] }]
+    }
+    if { $keep } {
+      puts $copy $line
+    }
+    if { [string match "\*END*" $line] } {
+      set keep 1
+    }
+  }
+  close $source
+  close $copy
+  puts "eco: [llength $nets] nets estimated from placement, [dict size $ids] of them dropped from the SPEF"
+  estimate_parasitics -placement
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Cells, pins and nets of the database
@@ -213,8 +254,11 @@ proc eco_patches { } {
     } elseif { $in_nets } {
       if { [regexp {^\s*- (\S+)} $line -> name] } {
         set net $name
-      } elseif { [regexp {(\S+) \( (-?\d+) (-?\d+)\S* \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
-          -> layer x y x1 y1 x2 y2] } {
+      } elseif { [regexp {(?:NEW|ROUTED) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+)\S* \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+          $line -> layer x y x1 y1 x2 y2] } {
+        if { [$tech findLayer $layer] == "NULL" } {
+          error "eco: no layer $layer in the patch of $net: $line"
+        }
         dict lappend patches $net [list rect [$tech findLayer $layer] \
           [expr { $x + $x1 }] [expr { $y + $y1 }] [expr { $x + $x2 }] [expr { $y + $y2 }]]
       }
@@ -225,16 +269,13 @@ proc eco_patches { } {
   return $patches
 }
 
-# Detailed route of the touched nets alone
+# Nets held while the touched ones are routed
 # The router rips up and routes again every net that has a guide, and an
 # unguided net with wires breaks its first pass. Every other net is
-# therefore held for the run as a special net whose wire is detached and
-# copied into special wiring, which the router reads as fixed shapes.
-proc eco_route { touched report } {
-  if { [llength $touched] == 0 } {
-    puts "eco: no net to route"
-    return
-  }
+# therefore held as a special net whose wire is detached and copied into
+# special wiring, which both routers read as fixed shapes. The global router
+# then routes only the touched nets too.
+proc eco_hold { touched } {
   set block [ord::get_db_block]
   set patches [eco_patches]
   set held {}
@@ -259,7 +300,7 @@ proc eco_route { touched report } {
     $net setSpecial
     lappend held [list $net $wire]
   }
-  puts "eco: [llength $touched] nets routed, [llength $held] held with $count shapes"
+  puts "eco: [llength $touched] nets to route, [llength $held] held with $count shapes"
 
   # Pin access of the earlier route
   # The router writes its access points back into the database at the end,
@@ -289,7 +330,21 @@ proc eco_route { touched report } {
       }
     }
   }
+  return $held
+}
 
+proc eco_release { held } {
+  foreach pair $held {
+    lassign $pair net wire
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# Detailed route of the touched nets, with the route stage's settings
+proc eco_route { touched report } {
+  set block [ord::get_db_block]
   set arguments ""
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1
@@ -298,21 +353,17 @@ proc eco_route { touched report } {
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  file delete $report
   detailed_route -output_drc $report -verbose 1 {*}$arguments
 
-  foreach pair $held {
-    lassign $pair net wire
-    $net destroySWires
-    $net clearSpecial
-    $wire attach $net
-  }
   foreach net $touched {
     if { [$net getWire] == "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 } {
       error "eco: [$net getName] has no wire after detailed routing"
     }
   }
 
-  # Violations left by the router
+  # Nets in the violations that the router left
+  set nets {}
   set violations 0
   if { [file exists $report] } {
     set handle [open $report]
@@ -320,13 +371,17 @@ proc eco_route { touched report } {
       if { [string match "violation type:*" [string trim $line]] } {
         incr violations
       }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if { $net != "NULL" && ![$net isSpecial] } {
+          dict set nets $name $net
+        }
+      }
     }
     close $handle
   }
-  puts "eco: $violations routing violations"
-  if { $violations } {
-    error "eco: $violations routing violations ($report)"
-  }
+  puts "eco: $violations routing violations, on [dict size $nets] signal nets"
+  return [list $violations [dict values $nets]]
 }
 
 proc eco_summary { start changes touched report } {

@@ -1,7 +1,6 @@
 # ECO round on a routed database
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/eco/eco_procs.tcl
-erase_non_stage_variables route
 set output [expr { [env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "6_1_fill" }]
 
 # Database and constraints
@@ -15,12 +14,12 @@ if { [env_var_exists_and_non_empty ECO_SDC] } {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/$::env(ECO_DATABASE)
   source $::env(PLATFORM_DIR)/setRC.tcl
-  eco_read_parasitics ${output}_start
+  eco_read_parasitics $::env(RESULTS_DIR)/$::env(ECO_DATABASE) ${output}_start
   set ::clock_tree_built 1
   read_sdc $::env(ECO_SDC)
 } else {
   load_design $::env(ECO_DATABASE) $::env(ECO_DATABASE_SDC)
-  eco_read_parasitics ${output}_start
+  eco_read_parasitics $::env(RESULTS_DIR)/$::env(ECO_DATABASE) ${output}_start
 }
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc
@@ -32,8 +31,10 @@ remove_fillers
 set start [eco_snapshot]
 
 # Edits
-# Each edit script runs with the routed wires extracted. Repairs see new and
-# changed nets through the incremental global route.
+# Each edit script runs with the routed wires extracted. The incremental
+# global route keeps track of the nets that change; without it, the first
+# resize crashes in its callback (grt::GlobalRouter::addDirtyNet). New nets
+# have no parasitics until an edit estimates them.
 global_route -start_incremental
 foreach script $::env(ECO_EDITS) {
   puts "eco: $script"
@@ -51,8 +52,44 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# Guides and detailed route
+# The incremental global route routes only the nets that it saw change, and
+# a net whose pin moved keeps its old guide, so the round routes globally
+# again, with every other net held (eco_hold). The most
+# critical of them get their layers by wire resistance as well, which takes
+# long ones to the upper layers; a first revision B try without that ran
+# 100 um legs on M2. Where the router leaves a violation, the nets in it
+# lose their wires and are routed with the others once more, since a held
+# net can't give way.
 global_route -end_incremental
-eco_route $touched $::env(REPORTS_DIR)/${output}_route_drc.rpt
+source_step_tcl PRE GLOBAL_ROUTE
+for {set attempt 1} {[llength $touched]} {incr attempt} {
+  set held [eco_hold $touched]
+  global_route -congestion_report_file $::env(REPORTS_DIR)/${output}_congestion.rpt \
+    -critical_nets_percentage 30 -resistance_aware {*}$::env(GLOBAL_ROUTE_ARGS)
+  lassign [eco_route $touched $::env(REPORTS_DIR)/${output}_route_drc.rpt] violations nets
+  eco_release $held
+  if { $violations == 0 } {
+    break
+  }
+  if { $attempt == 3 } {
+    error "eco: $violations routing violations after $attempt attempts"
+  }
+  foreach net $nets {
+    if { $net ni $touched } {
+      lappend touched $net
+    }
+  }
+  foreach net $touched {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if { [llength $touched] == 0 } {
+  puts "eco: no net to route"
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
@@ -60,11 +97,11 @@ global_connect
 check_placement -verbose
 
 # Result
-eco_read_parasitics ${output}_end
-eco_report end
 set altered [eco_summary $start $changes $touched $::env(REPORTS_DIR)/$output.rpt]
 if { $altered } {
   orfs_write_db $::env(RESULTS_DIR)/${output}_failed.odb
   error "eco: $altered untouched nets have other wires than before ($::env(REPORTS_DIR)/$output.rpt)"
 }
 orfs_write_db $::env(RESULTS_DIR)/$output.odb
+eco_read_parasitics $::env(RESULTS_DIR)/$output.odb ${output}_end
+eco_report end
