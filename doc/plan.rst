@@ -344,6 +344,21 @@ of insertion in the top and 300 ps in the lane, 550 ps in all, which leaves
 levels. Because the sign-off command counts each level's own registers alone,
 we measure it in our own flat timing run.
 
+Hold at the lane pins carries a margin of its own. The top sees a lane
+through its timing view, which folds the lane's clock path into each pin's
+hold check without the 5% derate. Flat timing derates that path late, and the
+lookup inputs also count from a port reference that moves once the lanes'
+registers join the mean. At the lane input pins of the signed-off top, flat
+hold slack came out up to 14.2 ps below the top's own at FF (*ECO round on
+the routed top*), and flat timing missed by 0.03 ps on ``lookup2_valid``
+(*Own checks on the signed-off revision A*). The top's ECO round on its
+routed database therefore repairs hold on every path into a lane with 20 ps
+more uncertainty at the four lanes' clock pins, 28 ps in place of 8 ps,
+which covers the 14.2 ps with 5.8 ps to spare. We put the margin there
+because the round repairs on extracted wires and serves revision B too. On
+the signed-off top it added 15 cells and left the top's own slack as it
+was. No flat timing run has read its result yet.
+
 The SRAM clock pins are tapped early from the tree. This covers the macros'
 50 ps hold on their address and data inputs at the fast corner without a large
 number of hold buffers, and it gives the read paths into edges 4, 8 and 10
@@ -554,12 +569,6 @@ The lane's budgets are our own, derived from the top's.
 In ``func``, ``scan_en`` is held at 0 and the chain ends keep a 400 ps bound,
 like the configuration ports.
 
-In revision B the top's lookup budget rises by 95 ps, and the lane's becomes
-472 + 73 = 545 ps, which leaves 370 ps from the lookup pins to the request
-register. That is ample only because the request register stands right under
-the lookup pins, and the lane's placement must keep it there. The lane's
-revision B configuration carries this budget.
-
 Clock and latency
 ~~~~~~~~~~~~~~~~~
 
@@ -586,17 +595,127 @@ Clock and latency
 Revision B
 ----------
 
-Revision B moves the ``result2_*`` and ``result3_*`` pins to the east edge and
-raises the lookup and result budgets to 472 ps. It is an ECO script on each
-level's routed revision A database. The clock tree, the SRAM places and the
-outlines stay as they are, and at most 2% of each level's instances may be
-added or moved, about 280 in the top against 106 result bits that move. The
-ECO resizes the output drivers, reroutes those nets and puts its repeaters in
-the reserved east band. We estimate pipe 2's longest result net, about 470 um
-with a resized driver and one repeater, at about 330 ps of the 443 ps left,
-so no register is planned. If one is needed, it takes the reserved twelfth
-cycle, on the clock leaf of pipe 3's result registers and on an existing scan
-chain.
+Revision B waits on the chip floorplan's approval by the parser and editor
+owners, so revision A closes without it and both are delivered. It changes
+two things at the top's boundary. The lookup and result budgets rise from
+377 ps (40%) to 472 ps (50%), and the 106 result pins of pipes 2 and 3
+(``result2_*`` and ``result3_*``) move from the south edge to the east edge,
+because the label editors of those pipes move. The RTL, the outlines, the
+places of the lanes and SRAMs, the clock tree, every other pin, the scan
+chains and the 11-cycle latency stay as they are.
+
+The moved pins stand on M4 within the band, like the configuration pins on
+the west edge. Pipe 2's 53 bits come first and then pipe 3's, from south to
+north, and each pipe keeps the order that it had along the south edge. The
+band's height less 4 um is shared out on the 48 nm grid, which puts them
+0.384 um apart, from y 3.2 to 43.5 um. No lane pin moves.
+
+Budgets
+~~~~~~~
+
+At the top, 472 ps outside leaves 943 - 472 - 28 = 443 ps inside for a
+lookup or a result. The lane's lookup budget follows the top's as it does in
+revision A. The top's port buffer in the 5 um strip and the wire down to the
+lane's north pins take about 73 ps, so revision A's 377 ps became 450 ps at
+the lane, and revision B's 472 ps becomes 472 + 73 = 545 ps. That leaves
+943 - 545 - 28 = 370 ps from the lane's lookup pins to its request register,
+which is ample only because the register stands right under the pins. The
+lane's other budgets cover the top's wiring in the band and do not change.
+
+Pipe 3's result registers already stand in the east reserve, next to the new
+pins. Pipe 2's stand under lane 2, above its old pins at x 596 to 641 um,
+two lane pitches east of pipe 0's in *Top through placement*. Its nets
+therefore cross about 310 to 350 um of the band to the east edge at
+948.1 um. Before placement we estimated the longest such net at about 470 um
+and 330 ps with a resized driver and one repeater, of the 443 ps left, so no
+register is planned. That figure is an estimate until the ECO's timing
+report replaces it.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+Revision A's RTL and scripts stay as they are, so make still rebuilds its
+databases, and revision B is a script on each level's routed revision A
+database. The lane goes first, because the top's round reads the lane's
+revision B views and GDS. For each level, make copies revision A's final
+database into the revision B build as its start and runs one ECO round on
+it:
+
+1. The round reads the start, extracts its wires and reads revision B's
+   functional constraints in place of the routed ones. The routed SDC is not
+   read at all, since OpenSTA can't drop an input delay that has a
+   reference pin.
+2. It removes the fill and runs the level's edit scripts. At the top, the
+   first moves the pins and then sizes the drivers and buffers the moved
+   nets against the 472 ps output budget, and the second repairs hold at
+   the lane pins (section Clocking). Neither repair touches a clock net. In
+   the lane, one setup repair on the 545 ps budget is all that the edit
+   does, and it may change nothing.
+3. It places the added, resized and moved cells with every other standard
+   cell locked.
+4. It removes the wires of the nets that the edits touched and routes those
+   nets alone. Every other net is held for the router's run as special
+   wiring, with each segment, via and patch, and gets its own wire back
+   afterwards. The round stops on a router violation, on a touched net left
+   without a wire, and on any other net whose wire differs from the start's.
+5. It puts the fill back and connects the supplies. The final stage then
+   writes the database, the GDS and the views as for revision A.
+
+The round with no edits, on the routed top, changed no cell and no wire
+(*ECO round on the routed top*).
+
+Late-change limits
+~~~~~~~~~~~~~~~~~~
+
+Each level's revision B sign-off configuration has the same locked limits as
+revision A's, a ``[frozen]`` table against the revision A database and a goal
+of at most 2% on the instances added or moved. ``[frozen]`` keeps the ports,
+the logic, the clock tree, the pins, the pin order and the outline, at the
+top with ``result2_*`` and ``result3_*`` left out of the pins and their
+order. Our own ECO limits check (``make check-eco-limits-psr_lane`` and
+``make check-eco-limits-psr_top``, in ``scripts/check_eco_limits.tcl``)
+compares the same pair of databases on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Sign-off
+     - Own ECO limits check
+   * - The clock tree is frozen: no clock cell is added, moved or resized.
+     - ``[frozen]`` keeps ``clock_tree``: its cells, places and sinks.
+     - Traces both clock trees from their ports through buffers, inverters
+       and clock gates, and requires every clock cell with its master, place
+       and orientation, and no new one.
+   * - SRAM placement and outlines stay fixed.
+     - ``[frozen]`` keeps ``outline``: die and core.
+     - Requires the same die and core, and every SRAM (and at the top every
+       lane) with its master, place and orientation.
+   * - At most 2% of each level's instances are added or moved.
+     - The goal ``eco_added_moved_pct``, at most 2, over the cells without
+       fill, taps and macros.
+     - Counts added and moved instances, fill and taps apart, against 2% of
+       the start's.
+   * - An added flop joins an existing clock leaf and scan chain, and the
+       12-cycle bound holds.
+     - ``[frozen]`` keeps ``logic``, which allows only sizes, buffers,
+       inverter pairs, cloned gates and swaps of like pins, and keeps the
+       register names. An added register would have to be listed, and the
+       latency stays 11 cycles.
+     - Requires every added flop to be a scan flop on a revision A clock
+       net, with its scan input fed from the chain and its output passed on
+       to the next scan input or scan port.
+
+The signed-off revision A top has 10,437 instances without fill and taps
+(its 10,429 cells in *Own checks on the signed-off revision A* and eight
+macros), so at most 208 may be added or moved. The lane has 26,294 (26,282
+cells and 12 SRAMs), so at most 525. The revision A top flow now ends with
+the hold round of section Clocking, which adds 15 cells, so revision B's top
+starts from 10,452 instances. Our check would then allow 209, but the limit
+stays at 208 under the sign-off goal, which counts 10,444 cells without the
+macros. The 106 moved result nets fit well within it, even with a repeater on
+each. The revision B ECO is measured against these limits, 208 instances at
+the top and 525 in the lane.
 
 RTL freeze
 ----------
@@ -605,7 +724,7 @@ The RTL is frozen at commit 585bf65 (range entries keep their fields through
 a core reset), the last change that a failing test called for. On that RTL
 the function sign-off of both levels (lock, design, bench, coverage, mutants)
 passes, with 100% of lines and 99.4% (top) and 98.3% (lane) of branches
-covered (runs/rtl_freeze.rst). From here on, each RTL
+covered (*RTL freeze*). From here on, each RTL
 change needs a reason from a report, a review or a failing test, given in its
 commit and in a record under runs/.
 

@@ -191,3 +191,53 @@ page.
      - 0 (router)
      - 3,960, 1,500
      - *Whole sign-off from an empty build*
+   * - ECO round with no edits on the routed top, commit b9b148c
+     - top
+     - ECO round
+     - +38.9
+     - 0
+     - +3.5 (FF)
+     - –
+     - no net routed
+     - 1,500
+     - *ECO round on the routed top*
+   * - Top ECO round, hold at the lane pins, commit db1fa5b
+     - top
+     - sign-off
+     - +38.9
+     - 0
+     - +3.5 (FF); flat +3.29 (FF)
+     - 0
+     - 0 (router)
+     - 1,502
+     - *ECO round on the routed top*, *Top sign-off after the ECO round*
+   * - Lane scan restitch along the clock tree, trial variant
+     - lane
+     - clock tree
+     - +10.1
+     - 0
+     - +12.7 (FF)
+     - –
+     - –
+     - 3,725
+     - *Lane scan chains restitched along the clock tree*
+   * - Lane revision B ECO round, commit fccfe54
+     - lane
+     - sign-off (PASS)
+     - +11.0
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0 (router)
+     - 3,960
+     - *Revision B ECO*
+   * - Top revision B ECO rounds, trials 1 to 11 and the rounds of commit db1fa5b on
+     - top
+     - ECO round
+     - -173.1 to -36.8
+     - –
+     - –
+     - –
+     - 0 to 1 (router)
+     - –
+     - *Revision B ECO*

@@ -118,21 +118,70 @@ revision B too; moving the margin into the tree step would mean routing
 the top again. ``flow/psr_top/eco_lane_hold.tcl`` raises the hold
 uncertainty at the four lanes' clock pins from 8 ps to 28 ps, and repairs
 hold. The 20 ps cover the largest difference seen at FF, 14.2 ps, with
-5.8 ps to spare.
-Fifteen paths missed that target, all lookups and configuration requests
-into the lanes::
+5.8 ps to spare. Fifteen paths missed that target, all lookups and
+configuration requests into the lanes. The recorded round (``make
+psr_top-eco``, 8 threads, flow of commit db1fa5b)::
 
    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
            0 |       0 |       0 |            0 |    +0.0% |  -7.947 | -44.063 | u_lane2/lookup_valid
        final |       0 |      12 |            0 |    +0.0% |   0.745 |   0.000 | u_lane2/lookup_label[6]
-   eco: 31 nets routed, 11111 held with 177458 shapes
-   eco: 0 routing violations
+   eco: 31 nets to route, 11111 held with 190228 shapes
+   eco: 0 routing violations, on 0 signal nets
+   eco: end slow setup 38.9 ps, hold 28.3 ps
+   eco: end fast setup 284.4 ps, hold 3.5 ps
    cells_added 15
    nets_rerouted 31
    nets_altered_untouched 0
 
-The third run is the one recorded here. The first two stopped on the
-round's own wire comparison: one port net (``lookup2_label[16]``), whose
-buffer the hold repair had tried and taken back, had lost its wire and was
-routed again although its pins had not changed. The round now counts a net
-whose wire changed among the nets to route.
+.. list-table:: Flat timing across both levels, before and after the round
+   :header-rows: 1
+
+   * - Figure
+     - Signed-off top (``runs/psr_checks2.rst``)
+     - After the round
+   * - Hold, worst, FF, both modes
+     - -0.03 ps (``lookup2_valid`` into lane 2)
+     - +3.29 ps
+   * - Hold, worst, SS, both modes
+     - +21.48 ps
+     - +28.40 ps
+   * - Setup, worst, SS
+     - +11.03 ps
+     - +11.03 ps
+   * - Insertion and skew, SS / FF
+     - 557.4 and 54.8 ps / 347.4 and 34.1 ps
+     - 557.4 and 54.8 ps / 347.4 and 34.1 ps
+
+The flat figures after the round come from ``scripts/check_flat_timing.sh``
+on the sign-off folders of an earlier run of the same round, whose
+database the sign-off run read before it was stopped (its database had
+the ordered wires described below). The same repair added 12 hold buffers
+there.
+The flat check runs again on the recorded round's sign-off in
+``runs/psr_checks3.rst``.
+
+Fixes to the round on the way
+-----------------------------
+
+The round went through several runs on the top before the recorded one.
+Each stopped on its own check or on a tool failure, which led to a fix:
+
+* The first two stopped on the round's wire comparison: one port net
+  (``lookup2_label[16]``), whose buffer the hold repair had tried and taken
+  back, had lost its wire and was routed again although its pins had not
+  changed. The round now counts a net whose wire changed among the nets to
+  route.
+* Extraction inside the round's session orders every wire (OpenRCX), and
+  the DEF and GDS written from an ordered database lost M2 shapes that the
+  database still held: the lane's revision B round failed sign-off's
+  ``lvs`` on ``gds/wires`` (5 shapes on M2). The round now extracts in a
+  session of its own, and the lane's revision B DEF equals revision A's.
+* Held nets keep the router's patches, which OpenDB's path iterator leaves
+  out. They are read from a DEF, where a tapered one reads ``NEW M2 TAPER
+  ( x y ) RECT``; the first reading took ``TAPER`` for the layer and
+  crashed the round.
+* A resize by ``replace_cell`` after placement estimates stopped on
+  ``EST-0104`` (inconsistent parasitics state), and any resize without the
+  incremental global route crashed in its callback. The round starts the
+  incremental route before the edits and leaves estimates to the edits
+  that need them, and the edits resize through the repairs.

@@ -14,6 +14,22 @@ psr_lane,setup_slack_ns,0.01103
 psr_lane,synth_cells,21013
 psr_lane,timed_endpoints,19458
 psr_lane,wire_length_um,241470
+psr_lane_revb,bench_resolutions_per_cycle,4
+psr_lane_revb,bench_workload_from_ns,10385.3
+psr_lane_revb,bench_workload_to_ns,14156.3
+psr_lane_revb,cell_area_um2,3960.34
+psr_lane_revb,core_area_um2,21966.1
+psr_lane_revb,die_area_um2,23369.1
+psr_lane_revb,eco_added_moved_pct,0
+psr_lane_revb,excepted_endpoints,0
+psr_lane_revb,exceptions,2
+psr_lane_revb,hold_slack_ns,0.010446
+psr_lane_revb,period_ns,0.943
+psr_lane_revb,power_mw,78.4834
+psr_lane_revb,setup_slack_ns,0.01103
+psr_lane_revb,synth_cells,21013
+psr_lane_revb,timed_endpoints,19458
+psr_lane_revb,wire_length_um,241470
 psr_top,bench_resolutions_per_cycle,4
 psr_top,bench_workload_from_ns,10385.3
 psr_top,bench_workload_to_ns,14156.3

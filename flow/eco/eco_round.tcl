@@ -66,9 +66,12 @@ global_route -end_incremental
 source_step_tcl PRE GLOBAL_ROUTE
 for {set attempt 1} {[llength $touched]} {incr attempt} {
   set held [eco_hold $touched]
+  foreach net $touched {
+    $net clearGuides
+  }
   global_route -congestion_report_file $::env(REPORTS_DIR)/${output}_congestion.rpt \
     -critical_nets_percentage 30 -resistance_aware {*}$::env(GLOBAL_ROUTE_ARGS)
-  lassign [eco_route $touched $::env(REPORTS_DIR)/${output}_route_drc.rpt] violations nets
+  lassign [eco_route $touched $::env(REPORTS_DIR)/${output}_route_drc_$attempt.rpt] violations nets
   eco_release $held
   if { $violations == 0 } {
     break

@@ -79,15 +79,29 @@ foreach port $ports {
       -location [list $x $y_step] -buffer_name way${step}_$name
   }
 }
+# Cells on the moved paths
+# From each moved pin back to its result register: the repeaters, the port
+# buffer and the inverter before it. Only these may be resized. A resize
+# elsewhere changes a cell's pins under wires that the round holds, and one
+# such pin shorted on M2 with a held net that the router could not move.
 set moved {}
+set path_cells {}
 foreach port $ports {
   set net [[$block findBTerm $port] getNet]
-  for {set depth 0} {$depth < 4 && $net != "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 5 && $net != "NULL"} {incr depth} {
     lappend moved $net
-    set input [[[$net getFirstOutput] getInst] findITerm A]
+    set inst [[$net getFirstOutput] getInst]
+    if { [[$inst getMaster] isSequential] } {
+      break
+    }
+    lappend path_cells [$inst getName]
+    set input [$inst findITerm A]
     set net [expr { $input == "NULL" ? "NULL" : [$input getNet] }]
   }
 }
 eco_estimate_nets [lsort -unique $moved] $output
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells [lsort -unique $path_cells]]
 repair_design -verbose
 repair_timing -setup -setup_margin 40 -sequence "sizeup,vt_swap,swap" -verbose
+unset_dont_touch [get_cells *]
