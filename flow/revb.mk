@@ -29,9 +29,14 @@ $(1)_revb_views := $(BUILD)/$(1)/views/revb
 $(1)_revb_view_files := $$(addprefix $$($(1)_revb_views)/$(1),.lef .v .sdc \
   $$(foreach corner,slow typical fast,_$$(corner).lib _$$(corner).spef))
 
-.PHONY: $(1)-revb $(1)-revb-views
+.PHONY: $(1)-revb $(1)-revb-views $(1)-revb-image
 $(1)-revb: $$($(1)_revb_results)/6_final.odb $$($(1)_revb_results)/6_final.gds
 $(1)-revb-views: $$($(1)_revb_view_files)
+
+$(1)-revb-image: $$($(1)_revb_results)/6_final.odb
+	QT_QPA_PLATFORM=offscreen $$(call revb_orfs,$(1),run RUN_SCRIPT=flow/lib/save_image.tcl \
+	  RUN_LOG_NAME_STEM=6_routed_image IMAGE_DATABASE=6_final.odb IMAGE_FILE=runs/$(1)_revb_routed.png)
+	magick runs/$(1)_revb_routed.png -colors 8 runs/$(1)_revb_routed.png
 
 $$($(1)_revb_stamps)/eco: $$($(1)_stamps)/final FORCE
 	@$$(call stamp,$$@,$$< $$(eco_scripts) $$(revb_edits_$(1)) $$(wildcard constraints/$(1)_revb.*.sdc))

@@ -33,7 +33,7 @@ psr_lane_revb,wire_length_um,241470
 psr_top,bench_resolutions_per_cycle,4
 psr_top,bench_workload_from_ns,10385.3
 psr_top,bench_workload_to_ns,14156.3
-psr_top,cell_area_um2,1500.27
+psr_top,cell_area_um2,1501.8
 psr_top,core_area_um2,146272
 psr_top,die_area_um2,151037
 psr_top,excepted_endpoints,1728
@@ -41,9 +41,9 @@ psr_top,exceptions,14
 psr_top,hold_slack_ns,0.00347
 psr_top,max_delays_ns,0.943
 psr_top,period_ns,0.943
-psr_top,power_mw,335.63
+psr_top,power_mw,335.632
 psr_top,resolutions_per_ns,4.24178
 psr_top,setup_slack_ns,0.038924
 psr_top,synth_cells,5977
 psr_top,timed_endpoints,9156
-psr_top,wire_length_um,196362
+psr_top,wire_length_um,196372

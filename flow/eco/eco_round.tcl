@@ -42,8 +42,9 @@ foreach script $::env(ECO_EDITS) {
 }
 
 # Placement of added, resized and moved cells
+# The changes are counted again once placed, since legalizing moves some.
+eco_place_changed [dict get [eco_changes $start] placed]
 set changes [eco_changes $start]
-eco_place_changed [dict get $changes placed]
 
 # Wires of the nets that the edits touched
 set touched [eco_touched_nets $start $changes]

@@ -17,14 +17,18 @@ The picture is the routed top of the signed-off run
 that holds the neighbor SRAMs, the translate stages and the configuration
 unit.
 
-**Status: both levels of revision A pass sign-off, and the design is not
-signed off yet.** The lane passes its whole sign-off run (SIGNOFF PASS
-psr_lane, `runs/psr_lane_signoff2.rst`), and so does the top on the lane's
-routed views (SIGNOFF PASS psr_top, 29 passed, `runs/psr_top_signoff2.rst`).
-The project's own flat timing check across both levels fails on one hold
-path at FF, a lookup input into lane 2 that reads -0.03 ps flat against
-+3.5 ps worst at the top's own sign-off (`signoff/pending`,
-`runs/psr_checks2.rst`), so `make signoff` fails. Revision B is not started.
+**Status: revision A passes sign-off at both levels and every own check
+passes on it; revision B passes at the lane and is routed, not signed off,
+at the top.** Revision A's lane passes its whole sign-off run (SIGNOFF PASS
+psr_lane, `runs/psr_lane_signoff2.rst`), and so does the top after its ECO
+round, which repairs every hold path into the lanes (SIGNOFF PASS psr_top,
+`runs/psr_top_signoff3.rst`). Flat timing across both levels now passes,
++3.29 ps of hold at FF where it missed by 0.03 ps (`runs/psr_top_eco.rst`,
+`runs/psr_checks3.rst`). Revision B is an ECO on the routed revision A
+databases (`runs/psr_top_revb.rst`): SIGNOFF PASS psr_lane_revb, and the
+top's round is described with its state in that record. One `make signoff`
+from a clean checkout over both revisions has not been run yet, so the
+design is not signed off as a whole, and this is not yet release 1.0.
 
 ## Targets and measured results
 
@@ -49,7 +53,11 @@ path at FF, a lookup input into lane 2 that reads -0.03 ps flat against
 | Lane sign-off timing (extracted) | setup +11.0 ps SS; hold +33.5 SS / +19.0 TT / +10.4 FF ps; insertion 224 ps, skew 30 ps, clock slew 24.9 ps | `runs/psr_lane_signoff2.rst` |
 | Top routing on M1 to M7, power on M8 and M9 | 0 global-route overflow, 0 router violations, DRC (no class beyond a stock block's) and LVS pass | `runs/psr_top_signoff2.rst` |
 | Top sign-off timing (extracted) | setup +38.9 ps SS; clock pin slew 40.7 ps at TT (limit 60); port register skew 18.8 ps at SS (limit 47.2); 0 pins over the 320 ps slew limit | `runs/psr_top_signoff2.rst` |
-| Revision B (472 ps budgets, pipes 2 and 3 east) | not started | – |
+| Top ECO round, revision A | 15 hold cells added, 31 nets rerouted, 0 router violations, every other wire unchanged; flat hold at FF from -0.03 to +3.29 ps | `runs/psr_top_eco.rst`, `runs/psr_checks3.rst` |
+| Revision B: lookup and result budgets 472 ps (lane lookup 545 ps) | lane sign-off +11.0 ps setup at SS; top round +18.0 ps setup at SS on its own extraction | `runs/psr_top_revb.rst` |
+| Revision B: pipes 2 and 3 on the east edge | 106 result pins on M4 within the band, 0.384 um apart, in bit order; 159 repeaters on pipe 2's nets | `runs/psr_top_revb.rst` |
+| Revision B: at most 2% of instances added or moved, clock tree and SRAMs fixed | lane 0 of 26,294; top 159 added and 0 moved of 10,452 (1.52%), no clock cell touched | `runs/psr_top_revb.rst`, sign-off `frozen` of psr_lane_revb |
+| Revision B sign-off | lane: SIGNOFF PASS psr_lane_revb (29 passed); top: routed, sign-off run not finished in this record | `runs/psr_top_revb.rst` |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
@@ -86,7 +94,10 @@ off.
 | `make psr_top-place` | the top through placement, on views of the placed lane |
 | `make checks` | the project's own checks (scan shift, four-state, Vt share, flat timing) |
 | `make check-faults` | each own check on a planted fault |
-| `make signoff` | every level from the committed files to GDS and hand-off views, both whole sign-off runs and every own check; fails where one fails |
+| `make psr_top-eco` | the ECO round on the routed top (`flow/eco/eco_round.tcl`); `make psr_top-eco-null` runs it with no edit |
+| `make psr_lane-revb psr_top-revb` | revision B of each level, by its ECO on revision A's routed database |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and SDC of each mode, for each level and revision, in `build/handoff/` |
+| `make signoff` | both revisions of every level from the committed files to GDS and hand-off views, the four whole sign-off runs and every own check; fails where one fails |
 | `make help` | the other targets |
 
 `build/` should be a link to a folder outside the checkout. Each stage is
@@ -116,46 +127,45 @@ commit and under `runs/`.
 
 Closed: the specification, the reference model and the self-checking bench
 (ten runs, all passing, 100% of lines, 99.4% of branches, mutants 29 of 30
-and 19 of 20 in control logic at the top, 100% at the lane), RTL freeze, and
-both levels' whole sign-off runs of revision A (SIGNOFF PASS psr_lane and
-SIGNOFF PASS psr_top).
+and 19 of 20 in control logic at the top, 100% at the lane), RTL freeze,
+revision A of both levels with every own check (SIGNOFF PASS psr_lane,
+SIGNOFF PASS psr_top after the ECO round, flat timing, scan shift, Vt share,
+floorplans), the ECO round on routed databases, and revision B of the lane
+(SIGNOFF PASS psr_lane_revb).
 
 Open:
-- Own check, flat timing across both levels (`scripts/check_flat_timing.sh`
-  on the two sign-off folders): FAIL at FF in both modes, hold -0.03 ps
-  from the `lookup2_valid` port into lane 2's request register, against the
-  top's own sign-off, which times the lanes by their Liberty views and
-  reads +3.5 ps worst. The lane's registers are clocked later than the
-  top's port reference at FF, and flat timing sees that on the lookup
-  inputs. Every other item passes: setup +11.03 ps and hold +21.48 ps at
-  SS, clock insertion and skew 557.4 and 54.8 ps at SS, 423.4 and 40.9 ps at
-  TT, 347.4 and 34.1 ps at FF (`runs/psr_checks2.rst`). A hold buffer on the
-  path, in an ECO round on the routed top, would mend it. The ECO round is
-  not written yet: a trial on the routed top put 103 repair cells in place,
-  but its detailed route ran into tens of thousands of violations and was
-  stopped, with the cause not yet found.
-- `make signoff` from an empty build (`runs/make_signoff.rst`): both
-  levels rebuilt from the committed files and both whole sign-off runs pass
-  there (SIGNOFF PASS psr_lane, 28 passed; SIGNOFF PASS psr_top, 30 passed,
-  with the record check against the figures above). The lane was built by
-  its own `make psr_lane-views` first, in the same checkout, and `make
-  signoff` found it up to date. The target fails, as it must, on the flat
-  timing check above.
+- Revision B of the top is routed by its ECO round with 0 router violations
+  and +18.0 ps of setup at SS on its own extraction (`runs/psr_top_revb.rst`),
+  and its whole sign-off run, its flat timing and its revision B own checks
+  (`make checks-revb`) have not finished in this record.
+- One `make signoff` from a clean checkout over both revisions has not been
+  run on the current flow. The last such run (`runs/make_signoff.rst`)
+  predates the ECO round and revision B. Until it passes, the design is not
+  signed off as a whole and the release is not named 1.0.
+- The lane's hold buffers: 2,621 of 2,624 scan hold misses on the lane's
+  tree come from skew between chain neighbours on different leaves, and a
+  restitch along the tree cut the hold buffers from 3,718 to 709 at the
+  clock tree stage with setup, hold and power unchanged
+  (`runs/psr_lane_restitch.rst`). It is not in the flow yet: taking it in
+  rebuilds the lane from its tree and the top from synthesis, both sign-off
+  runs of both revisions and revision B's ECO, more than this record's
+  runs could hold.
+- Two mutants survive at the top's function sign-off (`runs/rtl_freeze.rst`).
+  `!pending` stuck at 1 in the lane's accept is proved unreachable from the
+  top's ports for every lane (`tests/one_command.sby`); the lane's
+  `entry_live` reset stuck off is argued unreachable under resets of the
+  specified minimum length, with no formal check.
+- The sign-off's port budget check holds revision B's functional ports to
+  at least revision A's 377 ps, since the locked limits bind first; the
+  472 ps stand in revision B's constraints, which every timing check reads.
 - The top's placed slack swung between +76 and -46.8 ps over runs before one
   setup repair was added after detailed placement. Every miss was on the
   core logic reset, which one register at the west end drives 700 um along
   the band (`runs/psr_top_place.rst`). A copy of the last reset delay
   register for each lane would shorten it, but synthesis merges equal
   registers into one (a four-copy trial in Yosys kept one flop), so the RTL
-  is unchanged and the flow's repair carries the path.
-- The lane's 3,718 hold buffers stand mostly on scan paths; a stitch that
-  follows the clock tree's leaves would need fewer.
-- Two mutants survive at the top's function sign-off (`runs/rtl_freeze.rst`):
-  `!pending` stuck at 1 in the lane agent's accept (the top never sends a
-  lane a second command while one is pending, so no port shows it), and the
-  lane's `entry_live` reset stuck off (the next stage is reset in the same
-  cycle). The bench has no case that tells either apart yet.
+  is unchanged and the flow's repair carries the path. The top was not
+  rebuilt in this record, so the choice stands.
 - `RANGE_ENTRIES` is at its largest accepted value, 48. The routed lane has
-  26,282 cells against the 24,000 estimate and the top 10,429 against
-  14,000, 115,557 in all (+5.1% against 110,000).
-- Revision B.
+  26,282 cells against the 24,000 estimate and the top 10,444 against
+  14,000, 115,572 in all (+5.1% against 110,000).
