@@ -20,7 +20,9 @@ Revision A of both levels passes sign-off (*Lane sign-off, second whole run*
 and *Top sign-off, second and third runs*), and the figures below are from
 those runs unless a table names another. Revision B is made by an ECO on
 the routed revision A databases (*Navarrete-PSR specification*, section
-Revision B) and has no sign-off run yet, so its figures are not measured.
+Revision B, and *Revision B ECO*). The lane's revision B passes sign-off.
+The top's revision B figures given here come from the ECO round's own
+extraction, and its sign-off run is recorded in *Revision B ECO*.
 
 Pins
 ----
@@ -331,7 +333,7 @@ carry the level's name in both revisions.
      - The constraints that sign-off reads for the revision.
 
 The top's revision A sign-off read the lane's revision A views from the
-lane's build. No recorded run has made revision B's views yet.
+lane's build, and revision B's the lane's revision B views.
 
 The SDCs source the sign-off command's SDC procedures,
 ``/opt/signoff/sdc.tcl``, for ``at_mean_arrival``, which every port budget

@@ -357,7 +357,8 @@ more uncertainty at the four lanes' clock pins, 28 ps in place of 8 ps,
 which covers the 14.2 ps with 5.8 ps to spare. We put the margin there
 because the round repairs on extracted wires and serves revision B too. On
 the signed-off top it added 15 cells and left the top's own slack as it
-was. No flat timing run has read its result yet.
+was, and flat timing across both levels then read +3.29 ps of hold at FF
+(*Own checks after the top's ECO round*).
 
 The SRAM clock pins are tapped early from the tree. This covers the macros'
 50 ps hold on their address and data inputs at the fast corner without a large
@@ -628,8 +629,13 @@ two lane pitches east of pipe 0's in *Top through placement*. Its nets
 therefore cross about 310 to 350 um of the band to the east edge at
 948.1 um. Before placement we estimated the longest such net at about 470 um
 and 330 ps with a resized driver and one repeater, of the 443 ps left, so no
-register is planned. That figure is an estimate until the ECO's timing
-report replaces it.
+register is planned. Routed, one repeater half way and one beside the pin
+left each 170 um leg at about 200 ps and the path 112 ps short, because the
+outside budget counts from a register clocked about 73 ps before pipe 2's
+result registers and the legs ran on M2. The ECO therefore puts three
+repeaters on each of pipe 2's nets and keeps their long runs off M2, which
+met the 472 ps budget with 18.0 ps to spare at SS (*Revision B ECO*). No
+register was needed.
 
 How the ECO is made
 ~~~~~~~~~~~~~~~~~~~
@@ -713,9 +719,10 @@ cells and 12 SRAMs), so at most 525. The revision A top flow now ends with
 the hold round of section Clocking, which adds 15 cells, so revision B's top
 starts from 10,452 instances. Our check would then allow 209, but the limit
 stays at 208 under the sign-off goal, which counts 10,444 cells without the
-macros. The 106 moved result nets fit well within it, even with a repeater on
-each. The revision B ECO is measured against these limits, 208 instances at
-the top and 525 in the lane.
+macros. The recorded revision B round added 159 repeaters at the top, three
+on each of pipe 2's 53 nets, and legalizing its resized cells moved 14, so
+173 of 10,452 instances (1.66%) by our own check; it changed nothing in the
+lane (*Revision B ECO*).
 
 RTL freeze
 ----------
@@ -736,8 +743,8 @@ The following rest on estimates and will be set again from the first runs:
 - The SRAM figures (218 ps clock-to-output, 50 ps setup and hold) come from
   the macros' typical-only views. Every cycle figure that includes an SRAM
   access is therefore an estimate, in particular the 700 ps of cycle 3.
-- The 800 ps of the range compare and select, and the 330 ps of pipe 2's
-  revision B result net, are estimates made before synthesis.
+- The 800 ps of the range compare and select is an estimate made before
+  synthesis.
 - The lane outline of 221 x 100 um is set again from the first placed cell
   area. The strip's width and height, the spine width and the band's fill
   follow it.
