@@ -42,8 +42,8 @@ report = "build/signoff/psr_lane_revb/report.json"
 [frozen]
 start = "build/psr_top/results/asap7/psr_top/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-except = ["result2_*", "result3_*"]
-reason = "revision B moves the result pins of pipes 2 and 3 from the south edge to the east edge"
+except = ["result2_*", "result3_*", "scan_in[12]"]
+reason = "revision B moves the result pins of pipes 2 and 3 from the south edge to the east edge; scan_in[12] keeps its place, and only its neighbor along the south edge changes, since result2_tag[7] beside it moved east"
 
 # At most 2% of the instances added or moved
 # placed_cells counts revision B's cells without fill, taps and macros, and
