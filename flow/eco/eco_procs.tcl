@@ -362,7 +362,7 @@ proc eco_route { touched report } {
     }
   }
 
-  # Nets in the violations that the router left
+  # Nets in the violations that the router left, held ones too
   set nets {}
   set violations 0
   if { [file exists $report] } {
@@ -373,7 +373,7 @@ proc eco_route { touched report } {
       }
       foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
         set net [$block findNet $name]
-        if { $net != "NULL" && ![$net isSpecial] } {
+        if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
           dict set nets $name $net
         }
       }
