@@ -241,3 +241,14 @@ page.
      - 0 to 1 (router)
      - –
      - *Revision B ECO*
+   * - Top revision B ECO round and sign-off, commit 1e89854 (round) and a103561 (configuration)
+     - top
+     - sign-off, FAIL (routing: 3 corner spacings), drc unfinished
+     - +18.0 (472 ps budgets)
+     - 0
+     - +3.5 (FF); flat +3.28 (FF)
+     - 0
+     - 0 (router), 3 (sign-off routing)
+     - –
+     - *Revision B ECO*
+

@@ -96,9 +96,12 @@ The recorded round
 
 ``make psr_top-revb`` on the top's revision A database of
 ``runs/psr_top_eco.rst``, 10 threads, ``DETAILED_ROUTE_END_ITERATION=20``
-for the round's router (flow of this record's commit, run by make with the
-revision A stages held as built, since only the round's scripts had
-changed)::
+for the round's router, run by make with the revision A stages held as
+built (``make -o``), since only the round's scripts had changed after
+them. The scripts were those of commit 1e89854 with one difference: the
+round then counted moved cells before legalizing them (commit 0c863c8
+changed that), so its report reads 0 moved where our own ECO limits check,
+on the written database, counts 14::
 
    eco_revb: 106 result pins on the east edge, pitch 0.384 um
    [WARNING RSZ-0062] Unable to repair all setup violations.
@@ -120,9 +123,10 @@ changed)::
 The setup repair's warning refers to its 40 ps margin on placement
 estimates; routed and extracted, the worst setup slack at SS is +18.0 ps
 against the 472 ps budgets. The ECO added 159 repeaters (three on each of
-pipe 2's 53 nets), 1.52% of the top's 10,452 instances against the 2%
-limit, resized 59 cells on the moved paths, moved none, and rerouted 324
-nets. Every other net kept its wire, and no clock cell was touched.
+pipe 2's 53 nets), resized 59 cells on the moved paths, of which
+legalizing moved 14, and rerouted 324 nets: 173 of the top's 10,452
+instances added or moved, 1.66% against the 2% limit. Every other net kept
+its wire, and no clock cell was touched.
 
 .. list-table:: Top, revision A against revision B (round's own extraction)
    :header-rows: 1
@@ -143,3 +147,94 @@ nets. Every other net kept its wire, and no clock cell was touched.
      - 10,452
      - 10,611
 
+
+Own checks on revision B
+------------------------
+
+Each ran by hand with the arguments of ``make checks-revb``, on the two
+revision B databases and, for flat timing, on a copy of the netlist and
+parasitics that the top's revision B sign-off run wrote (the run that
+followed emptied its folder)::
+
+   REVISION=B LEVEL=psr_top DATABASE=.../revb/6_final.odb START=.../base/6_final.odb openroad ... scripts/check_floorplan.tcl
+   START=.../base/6_final.odb FINAL=.../revb/6_final.odb openroad ... scripts/check_eco_limits.tcl
+   REVISION=B scripts/check_flat_timing.sh <top revb folder> build/signoff/psr_lane_revb build/checks/flat_timing_revb
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan, top, revision B
+     - FLOORPLAN PASS: 106 pins of 12 buses in bit order on M4, at least
+       0.384 um apart (other edges 0.288 um); 463 other pins in their
+       revision A places; 8 macros as planned; chains of 679, 679 and 429
+   * - Floorplan, lane, revision B
+     - FLOORPLAN PASS: 246 pins in their revision A places, 12 macros,
+       chains of 1,084 to 1,085 flops
+   * - ECO limits, top
+     - ECO LIMITS PASS: 4 lanes and 4 SRAMs in place; 525 clock cells,
+       none added, moved or resized; 159 added and 14 moved of 10,452
+       (1.66%, at most 209); no flop added
+   * - ECO limits, lane
+     - ECO LIMITS PASS: 12 SRAMs in place; 1,036 clock cells untouched;
+       nothing added or moved
+   * - Flat timing, both modes at SS, TT and FF, 472 ps budgets
+     - FLAT TIMING PASS: setup +11.03 ps at SS, hold +28.40 ps at SS and
+       +3.28 ps at FF, insertion and skew as revision A's
+
+Sign-off of the revision B top
+------------------------------
+
+The whole run of ``signoff/psr_top_revb.toml``, 12 threads, ``--record``.
+A first run failed ``frozen`` on ``pin_order`` alone: ``scan_in[12]`` (was
+bottom edge after ``result2_tag[7]``, is bottom edge after
+``scan_out[11]``), a pin that stayed where it was while its neighbour moved
+east. The configuration now lists it under ``except`` with that reason, and
+the second run passed ``frozen`` (7 of 7). Its lines, as far as it had come
+when this record was written::
+
+   PASS  size         2 of 2 items passed, 73 s
+   PASS  parasitics   3 of 3 items passed, 78 s
+   PASS  electrical   13 of 13 items passed, 80 s
+   PASS  placement    4 of 4 items passed, 83 s
+   PASS  slack        36 of 36 items passed, 84 s
+   PASS  structure    6 of 6 items passed, 86 s
+   PASS  corners      11 of 11 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 96 s
+   PASS  crossings    7 of 7 items passed, 120 s
+   PASS  design       14 of 14 items passed, 137 s
+   PASS  frozen       7 of 7 items passed, 159 s
+   PASS  grid         7 of 7 items passed, 181 s
+   PASS  clocks       16 of 16 items passed, 185 s
+   PASS  constrained  19 of 19 items passed, 185 s
+   PASS  exceptions   3 of 3 items passed, 186 s
+   PASS  sdc          21 of 21 items passed, 190 s
+   PASS  bench        14 of 14 items passed, 242 s
+   PASS  macros       11 of 11 items passed, 274 s
+   PASS  rtl          6 of 6 items passed, 289 s
+   PASS  gatesim      20 of 20 items passed, 298 s
+   PASS  power        4 of 4 items passed, 592 s
+   PASS  coverage     3 of 3 items passed, 593 s
+   PASS  mutants      2 of 2 items passed, 882 s
+   PASS  lvs          7 of 7 items passed, 1137 s
+   PASS  ir           2 of 2 items passed, 1340 s
+   FAIL  routing      5 of 6 items passed, 1787 s
+           fail rules/Corner_Spacing/M3: 3 in .../routing/violations.txt: _4515_ and net6632 at 901.935 20.352 um,
+             clknet_3_3__leaf_trunk_1_0_1_0_tap_net and net6553 at 629.271 5.034 um,
+             net6626 and u_cfg_stage3.neighbor_done_data[19] at 896.643 19.771 um
+
+``gatesim`` runs every bench run on the revision B netlist, so the bench's
+11-cycle latency assertion holds there too. The deck check (``drc``) had
+not finished when this record was written, so the revision B top is not
+signed off.
+
+Each of the three corner spacings lies between a repeater net of pipe 2
+that the round routed (``net6632`` and ``net6626``, way to east repeater;
+``net6553``, port buffer to the first repeater) and a net that the round
+held. The round's router reads held nets as special wiring and its own
+report listed no violation, so the round's retry, which routes the nets of
+a reported violation together, never saw them. The cause and the fix are
+the round's: the nets that the edits route must be checked against the
+held ones after they get their wires back, and the pairs that break a rule
+routed together. The item stands in ``signoff/pending``.

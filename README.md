@@ -18,17 +18,21 @@ that holds the neighbor SRAMs, the translate stages and the configuration
 unit.
 
 **Status: revision A passes sign-off at both levels and every own check
-passes on it; revision B passes at the lane and is routed, not signed off,
-at the top.** Revision A's lane passes its whole sign-off run (SIGNOFF PASS
-psr_lane, `runs/psr_lane_signoff2.rst`), and so does the top after its ECO
-round, which repairs every hold path into the lanes (SIGNOFF PASS psr_top,
+passes on it; revision B passes at the lane and not yet at the top.**
+Revision A's lane passes its whole sign-off run (SIGNOFF PASS psr_lane,
+`runs/psr_lane_signoff2.rst`), and so does the top after its ECO round,
+which repairs every hold path into the lanes (SIGNOFF PASS psr_top,
 `runs/psr_top_signoff3.rst`). Flat timing across both levels now passes,
 +3.29 ps of hold at FF where it missed by 0.03 ps (`runs/psr_top_eco.rst`,
 `runs/psr_checks3.rst`). Revision B is an ECO on the routed revision A
-databases (`runs/psr_top_revb.rst`): SIGNOFF PASS psr_lane_revb, and the
-top's round is described with its state in that record. One `make signoff`
-from a clean checkout over both revisions has not been run yet, so the
-design is not signed off as a whole, and this is not yet release 1.0.
+databases (`runs/psr_top_revb.rst`): SIGNOFF PASS psr_lane_revb; the top's
+round meets the 472 ps budgets (+18.0 ps at SS, flat timing passes) within
+the late-change limits (173 of 10,452 instances, 1.66%), and its sign-off
+run fails `routing` on three M3 corner spacings between repeater nets and
+held nets (`signoff/pending`), with its deck check unfinished in this
+record. One `make signoff` from a clean checkout over both revisions has
+not been run, so the design is not signed off as a whole, and this is not
+yet release 1.0.
 
 ## Targets and measured results
 
@@ -57,12 +61,12 @@ design is not signed off as a whole, and this is not yet release 1.0.
 | Revision B: lookup and result budgets 472 ps (lane lookup 545 ps) | lane sign-off +11.0 ps setup at SS; top round +18.0 ps setup at SS on its own extraction | `runs/psr_top_revb.rst` |
 | Revision B: pipes 2 and 3 on the east edge | 106 result pins on M4 within the band, 0.384 um apart, in bit order; 159 repeaters on pipe 2's nets | `runs/psr_top_revb.rst` |
 | Revision B: at most 2% of instances added or moved, clock tree and SRAMs fixed | lane 0 of 26,294; top 159 added and 0 moved of 10,452 (1.52%), no clock cell touched | `runs/psr_top_revb.rst`, sign-off `frozen` of psr_lane_revb |
-| Revision B sign-off | lane: SIGNOFF PASS psr_lane_revb (29 passed); top: routed, sign-off run not finished in this record | `runs/psr_top_revb.rst` |
+| Revision B sign-off | lane: SIGNOFF PASS psr_lane_revb (29 passed); top: every check up to `ir` passes (slack, frozen, lvs, gatesim and the rest), `routing` fails on 3 M3 corner spacings, `drc` unfinished; flat timing +11.03 ps setup, +3.28 ps hold at FF; floorplan and ECO limits checks pass | `runs/psr_top_revb.rst` |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
-commit a6b5200, in 23 min 39 s with 3 threads a tool and an empty HOME.
+commit db1fa5b, in 36 min 38 s with 3 threads a tool and an empty HOME, on a machine busy with sign-off runs (19 min 28 s at the landing before, on a quiet machine).
 
 ## Test command
 
@@ -134,10 +138,14 @@ floorplans), the ECO round on routed databases, and revision B of the lane
 (SIGNOFF PASS psr_lane_revb).
 
 Open:
-- Revision B of the top is routed by its ECO round with 0 router violations
-  and +18.0 ps of setup at SS on its own extraction (`runs/psr_top_revb.rst`),
-  and its whole sign-off run, its flat timing and its revision B own checks
-  (`make checks-revb`) have not finished in this record.
+- Revision B of the top is not signed off (`runs/psr_top_revb.rst`): its
+  sign-off run fails `routing` on three M3 corner spacings, each between a
+  repeater net of pipe 2 that the ECO round routed and a net that it held
+  as special wiring, which the round's router did not report. The round
+  must check the routed nets against the held ones once they have their
+  wires back and route each such pair together. The run's deck check had
+  not finished, and the scan shift simulation of the revision B top had not
+  ended when this record was written.
 - One `make signoff` from a clean checkout over both revisions has not been
   run on the current flow. The last such run (`runs/make_signoff.rst`)
   predates the ECO round and revision B. Until it passes, the design is not
