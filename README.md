@@ -15,7 +15,8 @@ all.
 The picture is the routed top of the signed-off run
 (`runs/psr_top_signoff2.rst`), with the four lanes in a row over the band
 that holds the neighbor SRAMs, the translate stages and the configuration
-unit.
+unit. The routed revision B top, with pipes 2 and 3 leaving on the east
+edge, is `runs/psr_top_revb_routed.png`.
 
 **Status: revision A passes sign-off at both levels and every own check
 passes on it; revision B passes at the lane and not yet at the top.**
