@@ -224,10 +224,26 @@ when this record was written::
              clknet_3_3__leaf_trunk_1_0_1_0_tap_net and net6553 at 629.271 5.034 um,
              net6626 and u_cfg_stage3.neighbor_done_data[19] at 896.643 19.771 um
 
+and then::
+
+   FAIL  drc          3 of 4 items passed, 2995 s
+           fail rule/M3.S.6: 7 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (901.93, 20.35) in psr_top,
+             (629.27, 5.03) in psr_top, (896.64, 19.77) in psr_top and 4 more; stock blocks have none
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail psr_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL psr_top_revb (not signed off): 27 passed; failed: routing, drc, levels; not applicable: antenna, rebuilt, faults, record
+
 ``gatesim`` runs every bench run on the revision B netlist, so the bench's
-11-cycle latency assertion holds there too. The deck check (``drc``) had
-not finished when this record was written, so the revision B top is not
-signed off.
+11-cycle latency assertion holds there too. The revision B top is not
+signed off. ``drc`` finds the same corner spacings as ``routing``. ``levels``
+fails because a later round of the lane's revision B, which changed no
+shape (its DEF is byte for byte revision A's), wrote the lane's GDS again
+after ``psr_lane_revb``'s run had judged it; the lane's run must be made
+again on the present file. The run reports 21.9 mW of power, against
+335.6 mW for revision A; the ``power`` check passed, and the figure was not
+looked into. The figures that ``--record`` wrote were not kept, since the
+run failed.
 
 Each of the three corner spacings lies between a repeater net of pipe 2
 that the round routed (``net6632`` and ``net6626``, way to east repeater;
@@ -237,4 +253,4 @@ report listed no violation, so the round's retry, which routes the nets of
 a reported violation together, never saw them. The cause and the fix are
 the round's: the nets that the edits route must be checked against the
 held ones after they get their wires back, and the pairs that break a rule
-routed together. The item stands in ``signoff/pending``.
+routed together. The three items stand in ``signoff/pending``.

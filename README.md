@@ -29,9 +29,9 @@ which repairs every hold path into the lanes (SIGNOFF PASS psr_top,
 databases (`runs/psr_top_revb.rst`): SIGNOFF PASS psr_lane_revb; the top's
 round meets the 472 ps budgets (+18.0 ps at SS, flat timing passes) within
 the late-change limits (173 of 10,452 instances, 1.66%), and its sign-off
-run fails `routing` on three M3 corner spacings between repeater nets and
-held nets (`signoff/pending`), with its deck check unfinished in this
-record. One `make signoff` from a clean checkout over both revisions has
+run fails on M3 corner spacings between repeater nets and held nets
+(`routing` 3, `drc` 7) and on `levels`, since the lane's revision B GDS was
+written again after its run (`signoff/pending`). One `make signoff` from a clean checkout over both revisions has
 not been run, so the design is not signed off as a whole, and this is not
 yet release 1.0.
 
@@ -62,7 +62,7 @@ yet release 1.0.
 | Revision B: lookup and result budgets 472 ps (lane lookup 545 ps) | lane sign-off +11.0 ps setup at SS; top round +18.0 ps setup at SS on its own extraction | `runs/psr_top_revb.rst` |
 | Revision B: pipes 2 and 3 on the east edge | 106 result pins on M4 within the band, 0.384 um apart, in bit order; 159 repeaters on pipe 2's nets | `runs/psr_top_revb.rst` |
 | Revision B: at most 2% of instances added or moved, clock tree and SRAMs fixed | lane 0 of 26,294; top 159 added and 0 moved of 10,452 (1.52%), no clock cell touched | `runs/psr_top_revb.rst`, sign-off `frozen` of psr_lane_revb |
-| Revision B sign-off | lane: SIGNOFF PASS psr_lane_revb (29 passed); top: every check up to `ir` passes (slack, frozen, lvs, gatesim and the rest), `routing` fails on 3 M3 corner spacings, `drc` unfinished; flat timing +11.03 ps setup, +3.28 ps hold at FF; floorplan and ECO limits checks pass | `runs/psr_top_revb.rst` |
+| Revision B sign-off | lane: SIGNOFF PASS psr_lane_revb (29 passed); top: SIGNOFF FAIL, 27 passed (slack, frozen, lvs, gatesim and the rest), `routing` and `drc` fail on M3 corner spacings, `levels` on the lane's rewritten GDS; flat timing +11.03 ps setup, +3.28 ps hold at FF; floorplan and ECO limits checks pass | `runs/psr_top_revb.rst` |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
@@ -144,8 +144,9 @@ Open:
   repeater net of pipe 2 that the ECO round routed and a net that it held
   as special wiring, which the round's router did not report. The round
   must check the routed nets against the held ones once they have their
-  wires back and route each such pair together. The run's deck check had
-  not finished, and the scan shift simulation of the revision B top had not
+  wires back and route each such pair together. The deck check finds the
+  same spacings (7), and `levels` needs the lane's revision B run again on
+  its present GDS. The scan shift simulation of the revision B top had not
   ended when this record was written.
 - One `make signoff` from a clean checkout over both revisions has not been
   run on the current flow. The last such run (`runs/make_signoff.rst`)
