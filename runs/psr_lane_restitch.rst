@@ -213,17 +213,214 @@ chains of 1,084, 1,085, 1,085 and 1,085 flops, each in its clock domain.
 Verdict
 -------
 
-The step is worth adopting. It removes 3,009 of the 3,718 hold buffers,
-11.5% of the lane's cells and 5.6% of its cell area, while setup, hold and
-power stay where they were. It must run after the tree is built, before the
-repair, and the integration notes then say that the chains are ordered
-along the clock tree rather than by placement.
+At the clock tree the step is worth adopting. It removes 3,009 of the
+3,718 hold buffers, 11.5% of the lane's cells and 5.6% of its cell area,
+while setup, hold and power stay where they were. It must run after the
+tree is built, before the repair, and the integration notes then say that
+the chains are ordered along the clock tree rather than by placement. The
+routed trial below keeps the saving but misses setup by 24.5 ps at SS on
+the configuration read-back path, so the step is not taken into the flow
+until that path closes after routing.
 
 Not checked
 -----------
 
-The restitched lane was not routed, extracted or signed off, so its route,
-antenna and DRC figures, the top's flat timing on it and the revision B
-script on its routed database are not known. The remaining 130 skew-driven
+At the clock tree stage the restitched lane was not routed, extracted or
+signed off; the routed trial below covers its route, DRC and sign-off, but
+the top's flat timing on it and the revision B script on its routed
+database are not known. The remaining 130 skew-driven
 misses across leaves could be cut further by taking sibling leaves in
 falling clock arrival, which was not tried.
+
+Routed trial
+------------
+
+We carried the restitched clock tree stage on through global route,
+detailed route, fill, the final database, GDS and the hand-off views, with
+the lane's own stage settings and the commands of the backend rules, in a
+trial variant beside the base with 4 threads. The tree stage came out
+bit-identical to the one above. The lane's sign-off then ran on the result,
+with a copy of the lane's configuration whose database and GDS point at the
+trial (the synthesized netlist is the base's, since synthesis is shared).
+The copy keeps the name ``psr_lane``, so the record check compares the trial
+with the lane's recorded figures.
+
+The saving holds through routing. After the repair that follows global
+routing, the trial has 789 hold buffers against 3,888, and 3,092 fewer cells.
+The router ends at no markers, and DRC, LVS, equivalence, gate-level
+simulation, power and IR drop all pass. Setup at the slow corner does not::
+
+   FAIL  slack        35 of 36 items passed, 568 s
+           fail setup/func/SS: -0.024481 ns (at least 0), u_config.address[1]$_DFF_P_/QN to u_config.cfg_rsp_data[35]$_DFF_P_/D; 19 of 9617 endpoints miss, by 0.2089 ns in all
+   FAIL  record       15 of 17 items passed, 0 s
+           fail cell_area_um2: 3734.5, recorded as 3960.3 (within 79.2)
+           fail setup_slack_ns: -0.024481, recorded as 0.01103 (within 0.0189)
+   SIGNOFF FAIL psr_lane (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The cell area item of the record is the intended change and would be
+recorded again on adoption. The slack item is a real miss.
+
+Setup miss
+----------
+
+All 19 misses end at ``u_config.cfg_rsp_data``, the configuration read-back
+register, and start at ``u_config.address``. This path had the least margin
+at every stage in both variants. The repair after global routing left the
+trial at +10.4 ps on global route parasitics (the base at +7.0 ps). On
+extraction the base gained 4 ps and the trial lost 35 ps. The loss is
+in the wire of two address decode nets. ``net4355``, driven by
+``place4356`` with 34 loads, reaches ``_33753_/B`` at the end of a branch of
+2.8 kohm in 72 segments, against 0.54 kohm in 13 segments on the base::
+
+   base   46.2   60.5   36.4  390.0 ^ place4356/Y (BUFx10_ASAP7_75t_SL)
+                 72.6   14.1  404.1 ^ _33753_/B (NOR3x1_ASAP7_75t_SL)
+   trial  41.6   35.9   23.5  385.4 ^ place4356/Y (BUFx12f_ASAP7_75t_SL)
+                164.0   54.0  439.4 ^ _33753_/B (NOR3x1_ASAP7_75t_SL)
+
+The net of ``place4274`` (55 loads) does the same to ``_23717_/A1`` and
+``_23794_/A1``, with 57.9 ps of wire against 26.3 ps. Of the 19 missing
+endpoints, 18 have a failing path through ``net4355`` and the other
+(``cfg_rsp_data[22]``, -4.4 ps) goes through ``place4274``. Placement is
+shared, so the sinks stand where they stood on the base and the resized
+driver within 0.2 um, and ``net4355`` has 88 um of wire against 98 um. The router built a different
+tree, not a longer one. Neither net carries a scan signal, so the restitch
+reaches them only through the changed netlist and congestion (M2 at 28.0%
+of global route capacity against 27.1%). We did not route the trial a
+second time, so we cannot say how often a route lands this way. The base
+passes this path by only 11.0 ps, so a route of the base could miss it in
+the same way.
+
+.. list-table:: Routed lane, base against the restitched trial
+   :header-rows: 1
+
+   * - Figure
+     - Base (signed off)
+     - Restitched trial
+   * - Hold buffers after the tree / after global route
+     - 3,718 / 3,888
+     - 709 / 789
+   * - Repair after global route: buffers, resized cells, hold buffers
+     - 17, 166, 170
+     - 22, 100, 80
+   * - Placed cells, taps apart
+     - 26,282
+     - 23,190
+   * - Cell area (um2), utilization
+     - 3,960.3, 56.9%
+     - 3,734.5, 55.9%
+   * - Global route usage M2 / M3 / M4, overflow
+     - 27.1% / 28.8% / 25.8%, 0
+     - 28.0% / 28.2% / 26.5%, 0
+   * - Router markers, first pass / end
+     - 9,610 / 0
+     - 10,131 / 0
+   * - Signal wire (um), vias
+     - 241,470, 289,343
+     - 243,785, 279,671
+   * - Setup slack SS / TT / FF (ps)
+     - +11.0 / +139.4 / +175.8
+     - -24.5 / +150.9 / +187.0
+   * - Hold slack SS / TT / FF (ps)
+     - +33.5 / +19.0 / +10.4
+     - +37.5 / +22.4 / +12.6
+   * - Shift mode setup at SS, hold at FF (ps)
+     - +7,756.7, +10.4
+     - +7,663.8, +12.6
+   * - Clock insertion at SS (mean), skew, port register skew (ps)
+     - 223.6, 30.1, 14.9
+     - 223.6, 31.4, 17.5
+   * - Clock slew (ps)
+     - 24.9
+     - 27.7
+   * - DRC beyond the stock markers (51 of 253 windows), stock markers
+     - 0, 29,913
+     - 0, 30,074
+   * - Power (workload, TT), static drop
+     - 78.48 mW, 0.21%
+     - 78.42 mW, 0.21%
+   * - Scan shift simulation
+     - 4 of 4 chains
+     - 4 of 4 chains, 2,233 bits through
+   * - Sign-off
+     - PASS, 28 passed
+     - FAIL, 27 passed
+
+Slack, clock, DRC, power and drop figures come from the two sign-off runs,
+the base's on the database of *Lane sign-off, second whole run*. The
+extracted stage report after routing reads the same setup miss (-24.5 ps
+slow, +190.7 ps fast, TNS -208.9 ps) and hold of +32.5 ps slow and +9.4 ps
+fast.
+
+Run times
+---------
+
+The machine was shared, with a load of 13 to 20 on its 15 cores during the
+detailed route. The base ran with 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base
+     - Trial
+   * - Clock tree and repair
+     - 3 min 14 s
+     - 3 min 57 s
+   * - Global route and repair
+     - 8 min 39 s
+     - 8 min 36 s
+   * - Detailed route (CPU time)
+     - 1 h 44 min (12.6 h)
+     - 3 h 39 min (13.9 h)
+   * - Fill cells, final database and report, GDS
+     - 4 min 18 s
+     - 5 min 8 s
+   * - Views, three corners
+     -
+     - 3 min 35 s
+   * - Sign-off
+     -
+     - 37 min
+   * - Scan shift simulation
+     -
+     - 3 min 48 s
+
+Commands
+--------
+
+``WORK`` is a scratch work folder, and ``HOOK`` is the trial's clock tree
+hook, which runs the restitch step and then ``flow/psr_lane/cts_repair.tcl``.
+From the checkout's root, with the base's ``3_place.odb`` and
+``3_place.sdc`` copied into the trial's results::
+
+   orfs="taskset -c 8-11 make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/psr_lane/config.mk \
+     WORK_HOME=$WORK FLOW_HOME=$FLOW_HOME NUM_CORES=4 FLOW_VARIANT=restitch \
+     POST_CTS_TCL=$HOOK"
+   $orfs DONT_USE_CELLS="$DONT_USE_CELLS" clean_cts do-cts
+   $orfs DONT_USE_CELLS="$DONT_USE_CELLS" run RUN_SCRIPT=flow/lib/report_stage.tcl \
+     RUN_LOG_NAME_STEM=4_cts_report STAGE_DATABASE=4_cts.odb STAGE_PARASITICS=placement
+   $orfs DONT_USE_CELLS="$DONT_USE_CELLS" clean_route do-route
+   $orfs DONT_USE_CELLS="$DONT_USE_CELLS" run RUN_SCRIPT=flow/lib/report_stage.tcl \
+     RUN_LOG_NAME_STEM=5_route_report STAGE_DATABASE=5_route.odb STAGE_PARASITICS=extracted
+   $orfs DONT_USE_CELLS="$DONT_USE_CELLS" do-finish do-gds
+   $orfs DONT_USE_CELLS="$DONT_USE_CELLS" run RUN_SCRIPT=flow/lib/write_views.tcl \
+     RUN_LOG_NAME_STEM=6_views_slow VIEW_CORNER=slow VIEWS_DIR=$WORK/views/restitch
+   # the same for typical and fast
+   signoff run $CONFIG -j 4 --out $OUT
+   scripts/scan_shift/run.sh psr_lane $WORK/results/asap7/psr_lane/restitch/6_final.odb $SCAN
+
+``DONT_USE_CELLS`` is the Makefile's list, and ``CONFIG`` is the copy of
+``signoff/psr_lane.toml`` described above. The sign-off ran without
+``--record``.
+
+Not run
+-------
+
+The top was not built on the trial's views, so the top's flat timing and
+its sign-off with the restitched lane are not known. The revision B script
+was not run on the routed trial. The floorplan check and the four-state and
+Vt checks were not run on the routed trial (the floorplan check passed on
+the tree stage above). No repair after detailed routing, no change to the
+decode nets and no second route of the trial were tried, so the setup miss
+stands as found. As for the base, the DRC deck ran on 51 of the 253
+windows, and equivalence compared the netlists with ``scan_en`` at 0.

@@ -156,10 +156,11 @@ Open:
   tree come from skew between chain neighbours on different leaves, and a
   restitch along the tree cut the hold buffers from 3,718 to 709 at the
   clock tree stage with setup, hold and power unchanged
-  (`runs/psr_lane_restitch.rst`). It is not in the flow yet: taking it in
-  rebuilds the lane from its tree and the top from synthesis, both sign-off
-  runs of both revisions and revision B's ECO, more than this record's
-  runs could hold.
+  (`runs/psr_lane_restitch.rst`). Routed and signed off as a trial, it kept
+  the saving (789 hold buffers, 23,190 cells) but missed setup by 24.5 ps at
+  SS on the configuration read-back register, where the router built two
+  address decode nets with far more wire resistance than on the base. It is
+  not in the flow until that path closes.
 - Two mutants survive at the top's function sign-off (`runs/rtl_freeze.rst`).
   `!pending` stuck at 1 in the lane's accept is proved unreachable from the
   top's ports for every lane (`tests/one_command.sby`); the lane's
