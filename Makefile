@@ -109,7 +109,7 @@ backend_lib = flow/lib/clock_% flow/lib/write_%
 # eco_round LEVEL, VARIANT, EDITS, SETTINGS: an ECO round on the variant's
 # 5_route.odb, which writes 6_1_fill.odb and its SDC unless SETTINGS name
 # another ECO_OUTPUT
-eco_scripts = flow/eco/eco_round.tcl flow/eco/eco_procs.tcl
+eco_scripts = flow/eco/eco_round.tcl flow/eco/eco_procs.tcl flow/eco/eco_check.tcl flow/eco/eco_retry.tcl
 eco_round = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(2) \

@@ -342,6 +342,195 @@ proc eco_release { held } {
   }
 }
 
+# Spacing between routed and held nets
+# The router reads held nets as fixed special wiring and passes over some
+# rules against it (corner spacing on M3 in a revision B round). Once they
+# are normal wires again, the router's checker runs over the touched nets'
+# area, in a session of its own (flow/eco/eco_check.tcl): in the round's
+# session it reuses the router's view of the held nets and found none of
+# the markers that a fresh session finds. Markers between a touched net and
+# another signal net are counted. Markers on one net alone are left to the
+# router's own report, since the checker also puts false ones where its
+# tile edges part a via from its wire.
+proc eco_check_touched { touched report } {
+  set block [ord::get_db_block]
+  set database $::env(RESULTS_DIR)/eco_check.odb
+  write_db $database
+  set names {}
+  foreach net $touched {
+    dict set names [$net getName] 1
+  }
+  set handle [open $report.nets w]
+  puts $handle [join [dict keys $names] "\n"]
+  close $handle
+  file delete {*}[glob -nocomplain $report.*.rpt] $report.done
+  set ::env(ECO_CHECK_DATABASE) $database
+  set ::env(ECO_CHECK_REPORT) $report
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    flow/eco/eco_check.tcl >@ stdout 2>@ stderr
+  file delete $database
+  if { ![file exists $report.done] } {
+    error "eco: the router's checker did not finish ($report.done)"
+  }
+  set handle [open $report.done]
+  set areas [string trim [read $handle]]
+  close $handle
+
+  set nets {}
+  set violations 0
+  for {set index 1} {$index <= $areas} {incr index} {
+    set handle [open $report.$index.rpt]
+    while { [gets $handle line] >= 0 } {
+      if { ![string match "srcs:*" [string trim $line]] } {
+        continue
+      }
+      set sources {}
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if { $net == "NULL" } {
+          set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if { $net == "NULL" } {
+          error "eco: no net $name from the checker's line: $line"
+        }
+        if { [$net getSigType] ni {POWER GROUND} } {
+          dict set sources [$net getName] $net
+        }
+      }
+      set inside 0
+      foreach name [dict keys $sources] {
+        if { [dict exists $names $name] } {
+          incr inside
+        }
+      }
+      if { [dict size $sources] > 1 && $inside > 0 } {
+        incr violations
+        set nets [dict merge $nets $sources]
+      }
+    }
+    close $handle
+  }
+  puts "eco: checker over $areas pieces, $violations markers between touched and other nets, on [dict size $nets] nets"
+  return [list $violations [dict values $nets]]
+}
+
+# Areas of some nets' wires, 2 um around, merged where they overlap
+proc eco_wire_areas { nets } {
+  set block [ord::get_db_block]
+  set margin [expr { 2 * [$block getDbUnitsPerMicron] }]
+  set boxes {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if { $wire == "NULL" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach shape [eco_wire_shapes $wire] {
+      if { [lindex $shape 0] eq "via" } {
+        lappend xs [lindex $shape 2]
+        lappend ys [lindex $shape 3]
+      } else {
+        lappend xs [lindex $shape 2] [lindex $shape 4]
+        lappend ys [lindex $shape 3] [lindex $shape 5]
+      }
+    }
+    lappend boxes [list [expr { [tcl::mathfunc::min {*}$xs] - $margin }] [expr { [tcl::mathfunc::min {*}$ys] - $margin }] \
+      [expr { [tcl::mathfunc::max {*}$xs] + $margin }] [expr { [tcl::mathfunc::max {*}$ys] + $margin }]]
+  }
+  set merged 1
+  while { $merged } {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      set joined 0
+      for {set index 0} {$index < [llength $result]} {incr index} {
+        lassign [lindex $result $index] a1 b1 a2 b2
+        if { $x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2 } {
+          lset result $index [list [expr { min($x1, $a1) }] [expr { min($y1, $b1) }] \
+            [expr { max($x2, $a2) }] [expr { max($y2, $b2) }]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if { !$joined } {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
+# One routing attempt: hold, global and detailed route, release, check
+# The most critical nets get their layers by wire resistance as well, which
+# takes long ones to the upper layers; a first revision B try without that
+# ran 100 um legs on M2. A later attempt routes only the few nets of the
+# violations, and gives every one of them that treatment.
+proc eco_attempt { touched attempt output } {
+  set held [eco_hold $touched]
+  foreach net $touched {
+    $net clearGuides
+  }
+  set critical [expr { $attempt == 1 ? 30 : 100 }]
+  global_route -congestion_report_file $::env(REPORTS_DIR)/${output}_congestion.rpt \
+    -critical_nets_percentage $critical -resistance_aware {*}$::env(GLOBAL_ROUTE_ARGS)
+  lassign [eco_route $touched $::env(REPORTS_DIR)/${output}_route_drc_$attempt.rpt] violations nets
+  eco_release $held
+  if { $violations == 0 } {
+    lassign [eco_check_touched $touched $::env(REPORTS_DIR)/${output}_check_$attempt] violations nets
+  }
+  return [list $violations $nets]
+}
+
+# Next attempt, in a session of its own
+# The detailed router keeps its view of the design from one run to the
+# next in a session. A net that it saw held as special wiring is then
+# unknown to it as a net to route, and the second run stops with DRT-0218.
+# So the database and the round's state go to a new session, which routes
+# the nets of the violations again, held ones too, since a held net can't
+# give way. Every other net keeps its wire, those of earlier attempts too.
+proc eco_retry { start changes routed nets attempt output } {
+  if { $attempt > 3 } {
+    error "eco: routing violations after [expr { $attempt - 1 }] attempts"
+  }
+  foreach net $nets {
+    if { $net ni $routed } {
+      lappend routed $net
+    }
+  }
+  set name $::env(RESULTS_DIR)/${output}_attempt_$attempt
+  write_db $name.odb
+  set handle [open $name.tcl w]
+  puts $handle [list set start $start]
+  puts $handle [list set changes $changes]
+  puts $handle [list set routed_names [lmap net $routed { $net getName }]]
+  puts $handle [list set retry_names [lmap net $nets { $net getName }]]
+  close $handle
+  puts "eco: attempt $attempt on [llength $nets] nets, in a new session"
+  set ::env(ECO_OUTPUT) $output
+  set ::env(ECO_ATTEMPT) $attempt
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    flow/eco/eco_retry.tcl >@ stdout 2>@ stderr
+}
+
+# Fill, supplies, the comparison with the start, and the result
+proc eco_finish { start changes touched output } {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  set altered [eco_summary $start $changes $touched $::env(REPORTS_DIR)/$output.rpt]
+  if { $altered } {
+    orfs_write_db $::env(RESULTS_DIR)/${output}_failed.odb
+    error "eco: $altered untouched nets have other wires than before ($::env(REPORTS_DIR)/$output.rpt)"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/$output.odb
+  eco_read_parasitics $::env(RESULTS_DIR)/$output.odb ${output}_end
+  eco_report end
+}
+
 # Detailed route of the touched nets, with the route stage's settings
 proc eco_route { touched report } {
   set block [ord::get_db_block]

@@ -57,55 +57,19 @@ foreach net $touched {
 # Guides and detailed route
 # The incremental global route routes only the nets that it saw change, and
 # a net whose pin moved keeps its old guide, so the round routes globally
-# again, with every other net held (eco_hold). The most
-# critical of them get their layers by wire resistance as well, which takes
-# long ones to the upper layers; a first revision B try without that ran
-# 100 um legs on M2. Where the router leaves a violation, the nets in it
-# lose their wires and are routed with the others once more, since a held
-# net can't give way.
+# again, with every other net held (eco_attempt). Where the router or its
+# checker leaves a violation, the next attempt runs in a session of its own
+# (flow/eco/eco_retry.tcl), with the nets in it routed too.
 global_route -end_incremental
 source_step_tcl PRE GLOBAL_ROUTE
-for {set attempt 1} {[llength $touched]} {incr attempt} {
-  set held [eco_hold $touched]
-  foreach net $touched {
-    $net clearGuides
-  }
-  global_route -congestion_report_file $::env(REPORTS_DIR)/${output}_congestion.rpt \
-    -critical_nets_percentage 30 -resistance_aware {*}$::env(GLOBAL_ROUTE_ARGS)
-  lassign [eco_route $touched $::env(REPORTS_DIR)/${output}_route_drc_$attempt.rpt] violations nets
-  eco_release $held
-  if { $violations == 0 } {
-    break
-  }
-  if { $attempt == 3 } {
-    error "eco: $violations routing violations after $attempt attempts"
-  }
-  foreach net $nets {
-    if { $net ni $touched } {
-      lappend touched $net
-    }
-  }
-  foreach net $touched {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
 if { [llength $touched] == 0 } {
   puts "eco: no net to route"
+  eco_finish $start $changes $touched $output
+} else {
+  lassign [eco_attempt $touched 1 $output] violations nets
+  if { $violations == 0 } {
+    eco_finish $start $changes $touched $output
+  } else {
+    eco_retry $start $changes $touched $nets 2 $output
+  }
 }
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Result
-set altered [eco_summary $start $changes $touched $::env(REPORTS_DIR)/$output.rpt]
-if { $altered } {
-  orfs_write_db $::env(RESULTS_DIR)/${output}_failed.odb
-  error "eco: $altered untouched nets have other wires than before ($::env(REPORTS_DIR)/$output.rpt)"
-}
-orfs_write_db $::env(RESULTS_DIR)/$output.odb
-eco_read_parasitics $::env(RESULTS_DIR)/$output.odb ${output}_end
-eco_report end
