@@ -253,4 +253,78 @@ report listed no violation, so the round's retry, which routes the nets of
 a reported violation together, never saw them. The cause and the fix are
 the round's: the nets that the edits route must be checked against the
 held ones after they get their wires back, and the pairs that break a rule
-routed together. The three items stand in ``signoff/pending``.
+routed together.
+
+Round with the router's checker
+-------------------------------
+
+Once the held nets are normal wires again, the round now runs the router's
+checker (``drt::check_drc``) over the area of the nets that it routed, 2 um
+around their wires, and counts the markers between a routed net and another
+signal net. Markers on one net alone stay with the router's own report,
+since the checker also puts false ones where its tile edges part a via from
+its wire. Three things were found on the way, each on the revision B top:
+
+* In the round's own session the checker found no marker at all. A fresh
+  session on the same database found all three corner spacings, so the
+  router keeps its view of the held nets from its run. The checker now
+  runs in a session of its own (``flow/eco/eco_check.tcl``).
+* Over one box of 352.5 x 47.1 um the checker grew to 25 GB, and the kernel
+  stopped the round (out of memory, ``child killed: kill signal``). A
+  20 x 20 um box took 1.8 GB. The box is now cut into pieces of at most
+  50 um a side, 8 pieces here, which took 5.6 GB and 2 min 40 s at 8
+  threads and found the same three markers.
+* A second detailed route in the same session, on the 324 nets and the
+  three held nets of the markers, stopped at once::
+
+     [ERROR DRT-0218] Guide is not connected to design for net _4515_
+     [ERROR DRT-0218] Guide is not connected to design for net u_cfg_stage3.neighbor_done_data\[19\]
+     [ERROR DRT-0218] Guide is not connected to design for net clknet_3_3__leaf_trunk_1_0_1_0_tap_net
+
+  The guides covered every pin (we printed them), and the same attempt in a
+  fresh session routed with no violation. The router keeps its design from
+  the first run, in which those nets were special wiring. An attempt after
+  the first now runs in a session of its own (``flow/eco/eco_retry.tcl``),
+  which reads the database and the round's state and writes the result.
+  Routing all 327 nets again there gave -23.1 ps of setup at SS
+  (``result2_label[4]``, 209 ps of slew into the first repeater), because
+  the global router's choice of critical nets came out otherwise than in
+  the round's session. The further attempt therefore routes only the nets
+  of the markers, every other net held with its wire, and gives all of them
+  layers by wire resistance.
+
+The round of commit 6e20067, 8 threads::
+
+   eco: 324 nets to route, 10977 held with 188746 shapes
+   eco: 0 routing violations, on 0 signal nets
+   eco: checker over 8 pieces, 3 markers between touched and other nets, on 6 nets
+   eco: attempt 2 on 6 nets, in a new session
+   eco: 6 nets to route, 11295 held with 194818 shapes
+   eco: 0 routing violations, on 0 signal nets
+   eco: checker over 6 pieces, 0 markers between touched and other nets, on 0 nets
+   eco: end slow setup 18.0 ps, hold 28.3 ps
+   eco: end fast setup 145.9 ps, hold 3.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets rerouted
+     - Checker markers left
+     - Setup at SS
+     - Added and moved
+   * - Before (commit a103561)
+     - 324
+     - 3 (not looked for)
+     - +18.0 ps
+     - 173 (1.66%)
+   * - With the checker (commit 6e20067)
+     - 327
+     - 0
+     - +18.0 ps
+     - 173 (1.66%)
+
+The revision A top's round, run with the checker in a session of its own
+but before its box was cut into pieces, found no marker over its 31 nets
+(5 areas) and wrote the same netlist and SPEF as before.
+
