@@ -47,10 +47,12 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" $(2)
 
 # A stage runs again when the content of its inputs or of the command-line
-# settings (the thread count aside) changes. Each stamp holds a hash and is
-# rewritten only then, so make's date comparison follows content. A stamp
-# also hashes the stamp of the stage before it.
-stamp = scripts/stamp.sh $(1) "$(filter-out NUM_CORES=%,$(MAKEOVERRIDES)) $(DONT_USE_CELLS)" $(2)
+# settings changes. The thread count and the sign-off run's settings build
+# nothing, so they stay out. Each stamp holds a hash and is rewritten only
+# then, so make's date comparison follows content. A stamp also hashes the
+# stamp of the stage before it.
+stamp_settings = $(filter-out NUM_CORES=% SIGNOFF_CORES=% SIGNOFF_OPTIONS=%,$(MAKEOVERRIDES))
+stamp = scripts/stamp.sh $(1) "$(stamp_settings) $(DONT_USE_CELLS)" $(2)
 
 # check_constraints LEVEL, STAGE: the SDC of every mode against a stage's database
 modes = func shift
