@@ -662,8 +662,13 @@ it:
 4. It removes the wires of the nets that the edits touched and routes those
    nets alone. Every other net is held for the router's run as special
    wiring, with each segment, via and patch, and gets its own wire back
-   afterwards. The round stops on a router violation, on a touched net left
-   without a wire, and on any other net whose wire differs from the start's.
+   afterwards. The router doesn't judge every rule against special wiring,
+   so its checker then runs over the routed nets' area in a session of its
+   own. A marker between a routed net and another net, or a violation that
+   the router reports, sends the nets in it to a further attempt in a new
+   session, held nets too, with every other wire kept. The round stops
+   after three attempts, on a touched net left without a wire, and on any
+   other net whose wire differs from the start's.
 5. It puts the fill back and connects the supplies. The final stage then
    writes the database, the GDS and the views as for revision A.
 

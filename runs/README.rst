@@ -251,4 +251,13 @@ page.
      - 0 (router), 3 (sign-off routing)
      - –
      - *Revision B ECO*
-
+   * - Top revision B ECO round with the router's checker and sign-off, commit 6e20067 (round) and a186b0b (configuration)
+     - top
+     - sign-off (PASS)
+     - +20.1 (472 ps budgets)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 (router, checker, sign-off routing and drc)
+     - 1,527
+     - *Revision B ECO*

@@ -67,3 +67,28 @@ was the one before commit a6b5200, which prints the slack to 0.1 ps only.
 ``make signoff`` took 3 h 01 min from the built lane, with the working
 build's own top sign-off and checks running beside it for part of the
 time.
+
+Both revisions from an empty build
+----------------------------------
+
+We cloned the repository at commit 9df30bc into a fresh checkout, linked its
+``build/`` to an empty folder and ran ``make psr_lane-views NUM_CORES=8``
+(2 h 21 min). The rebuilt lane's ``6_final.def`` equals the working build's
+byte for byte, and so does its revision B DEF after ``make psr_lane-revb``
+on the pulled commit 6e20067. The top was then built through routing
+(1 h 27 min) beside the working build's runs.
+
+The ``make signoff NUM_CORES=8 SIGNOFF_OPTIONS=--record`` that followed
+started the built lane again from synthesis::
+
+   stamp: build/psr_lane/stamps/base/synth changed
+   stamp: build/psr_lane/stamps/base/floorplan changed
+
+A stamp hashed every command-line setting but the thread count, and
+``SIGNOFF_OPTIONS`` reached every sub-make's stamps. We stopped it, and
+commit 16faa4a leaves the sign-off run's settings out of the stamps; with
+it, a checkout's lane stamps under ``make signoff SIGNOFF_OPTIONS=--record``
+equal those of the working build, stage by stage. That checkout's build was
+no longer clean, so a new clone at 16faa4a with an empty ``build/`` runs
+``make signoff NUM_CORES=8 SIGNOFF_OPTIONS=--record`` as one command. It
+had not ended when this record was committed.

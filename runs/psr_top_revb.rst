@@ -328,3 +328,77 @@ The revision A top's round, run with the checker in a session of its own
 but before its box was cut into pieces, found no marker over its 31 nets
 (5 areas) and wrote the same netlist and SPEF as before.
 
+
+Sign-off of the checked revision B
+----------------------------------
+
+``psr_lane_revb`` ran again, 4 threads, on the lane's revision B GDS as the
+round of commit 6e20067 wrote it (the lane's round routes nothing, so its
+DEF is revision A's), and passed::
+
+   SIGNOFF PASS psr_lane_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The three rows of ``signoff/pending`` were taken out after a first top run
+reported ``nothing fails under the pending row`` for the corner spacings.
+The whole run of ``signoff/psr_top_revb.toml``, 7 threads, ``--record``,
+configuration of commit a186b0b::
+
+   PASS  slack        36 of 36 items passed, 113 s
+   PASS  frozen       7 of 7 items passed, 169 s
+   PASS  power        4 of 4 items passed, 590 s
+   PASS  routing      6 of 6 items passed, 640 s
+   PASS  gatesim      20 of 20 items passed, 647 s
+   PASS  lvs          7 of 7 items passed, 1064 s
+   PASS  ir           2 of 2 items passed, 1169 s
+   PASS  drc          3 of 3 items passed, 3711 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS psr_top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures: setup +20.14 ps and hold +3.46 ps, 335.84 mW, 217,079 um of
+signal wire, 1.66% of instances added or moved. The 21.9 mW of the failed
+run came from ``levels``: with no lane run on the lane's present GDS, the
+power check took the lane's power from its Liberty view alone, and with
+``psr_lane_revb`` run again it took that run's 78.5 mW a lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision B top sign-off
+     - Before the checker (configuration a103561)
+     - With the checker (a186b0b)
+   * - Verdict
+     - SIGNOFF FAIL, 27 passed
+     - SIGNOFF PASS, 30 passed
+   * - ``routing``
+     - 3 M3 corner spacings
+     - pass
+   * - ``drc``
+     - 7 M3.S.6 markers
+     - pass
+   * - ``levels``
+     - no lane run on the GDS
+     - pass
+   * - Power
+     - 21.9 mW (lane from Liberty)
+     - 335.84 mW
+
+Own checks on the same databases, with the levels' sign-off folders of
+these runs::
+
+   pass changes: 159 added + 14 moved = 173 of 10452 instances (1.66%, at most 2%, 209); 0 removed, 59 resized in place or moved
+   pass added_flops: 0 added, each on a revision A clock net and a scan chain
+   ECO LIMITS PASS
+   FLOORPLAN PASS
+   SCAN SHIFT PASS: 19 of 19 chains shift 2233 bits through, at a 10.0 ns period
+   FLAT TIMING PASS
+   pass setup func SS: worst slack 11.03 ps
+   pass hold func FF: worst slack 3.28 ps
+   pass insertion func SS: 557.4 ps at most, over 18714 core_clk flops (17356 in the lanes), limit 595
+   pass skew func SS: 54.8 ps, limit 100
+   pass VDD: lane 0.206% + top 1.4% = 1.6% (at most 3%)
+   pass VSS: lane 0.187% + top 1.43% = 1.62% (at most 3%)
+   IR SUM PASS
+
+The worst flat setup path is inside a lane, so the six rerouted nets left it
+where it was.

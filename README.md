@@ -18,22 +18,23 @@ that holds the neighbor SRAMs, the translate stages and the configuration
 unit. The routed revision B top, with pipes 2 and 3 leaving on the east
 edge, is `runs/psr_top_revb_routed.png`.
 
-**Status: revision A passes sign-off at both levels and every own check
-passes on it; revision B passes at the lane and not yet at the top.**
+**Status: both revisions pass sign-off at both levels in the working
+build, and every own check passes on them; the design is not yet signed off
+as a whole, because one `make signoff` from a clean checkout has not ended.**
 Revision A's lane passes its whole sign-off run (SIGNOFF PASS psr_lane,
 `runs/psr_lane_signoff2.rst`), and so does the top after its ECO round,
 which repairs every hold path into the lanes (SIGNOFF PASS psr_top,
-`runs/psr_top_signoff3.rst`). Flat timing across both levels now passes,
-+3.29 ps of hold at FF where it missed by 0.03 ps (`runs/psr_top_eco.rst`,
-`runs/psr_checks3.rst`). Revision B is an ECO on the routed revision A
-databases (`runs/psr_top_revb.rst`): SIGNOFF PASS psr_lane_revb; the top's
-round meets the 472 ps budgets (+18.0 ps at SS, flat timing passes) within
-the late-change limits (173 of 10,452 instances, 1.66%), and its sign-off
-run fails on M3 corner spacings between repeater nets and held nets
-(`routing` 3, `drc` 7) and on `levels`, since the lane's revision B GDS was
-written again after its run (`signoff/pending`). One `make signoff` from a clean checkout over both revisions has
-not been run, so the design is not signed off as a whole, and this is not
-yet release 1.0.
+`runs/psr_top_signoff3.rst`), with flat timing across both levels at +3.29 ps
+of hold at FF (`runs/psr_top_eco.rst`, `runs/psr_checks3.rst`). Revision B
+is an ECO on the routed revision A databases (`runs/psr_top_revb.rst`):
+SIGNOFF PASS psr_lane_revb, and SIGNOFF PASS psr_top_revb once the ECO round
+checked its routed nets against the held ones and routed the three pairs
+that broke M3 corner spacing again. The top's round meets the 472 ps
+budgets (+18.0 ps at SS) within the late-change limits (173 of 10,452
+instances, 1.66%). A `make signoff` from a clean checkout was started in
+this record's session and had rebuilt the lane (DEF byte for byte the
+working build's) when this commit was made (`runs/make_signoff.rst`), so
+this is not yet release 1.0.
 
 ## Targets and measured results
 
@@ -59,15 +60,17 @@ yet release 1.0.
 | Top routing on M1 to M7, power on M8 and M9 | 0 global-route overflow, 0 router violations, DRC (no class beyond a stock block's) and LVS pass | `runs/psr_top_signoff2.rst` |
 | Top sign-off timing (extracted) | setup +38.9 ps SS; clock pin slew 40.7 ps at TT (limit 60); port register skew 18.8 ps at SS (limit 47.2); 0 pins over the 320 ps slew limit | `runs/psr_top_signoff2.rst` |
 | Top ECO round, revision A | 15 hold cells added, 31 nets rerouted, 0 router violations, every other wire unchanged; flat hold at FF from -0.03 to +3.29 ps | `runs/psr_top_eco.rst`, `runs/psr_checks3.rst` |
-| Revision B: lookup and result budgets 472 ps (lane lookup 545 ps) | lane sign-off +11.0 ps setup at SS; top round +18.0 ps setup at SS on its own extraction | `runs/psr_top_revb.rst` |
+| Revision B: lookup and result budgets 472 ps (lane lookup 545 ps) | sign-off setup at SS: lane +11.0 ps, top +20.1 ps; hold at FF: lane +10.4 ps, top +3.5 ps | `runs/psr_top_revb.rst` (sign-off runs of psr_lane_revb and psr_top_revb) |
 | Revision B: pipes 2 and 3 on the east edge | 106 result pins on M4 within the band, 0.384 um apart, in bit order; 159 repeaters on pipe 2's nets | `runs/psr_top_revb.rst` |
-| Revision B: at most 2% of instances added or moved, clock tree and SRAMs fixed | lane 0 of 26,294; top 159 added and 0 moved of 10,452 (1.52%), no clock cell touched | `runs/psr_top_revb.rst`, sign-off `frozen` of psr_lane_revb |
-| Revision B sign-off | lane: SIGNOFF PASS psr_lane_revb (29 passed); top: SIGNOFF FAIL, 27 passed (slack, frozen, lvs, gatesim and the rest), `routing` and `drc` fail on M3 corner spacings, `levels` on the lane's rewritten GDS; flat timing +11.03 ps setup, +3.28 ps hold at FF; floorplan and ECO limits checks pass | `runs/psr_top_revb.rst` |
+| Revision B: at most 2% of instances added or moved, clock tree and SRAMs fixed | lane 0 of 26,294; top 159 added and 14 moved of 10,452 (1.66%), no clock cell touched | `runs/psr_top_revb.rst`, sign-off `frozen` of psr_lane_revb |
+| Revision B sign-off | SIGNOFF PASS psr_lane_revb (29 passed) and SIGNOFF PASS psr_top_revb (30 passed, 335.8 mW); flat timing +11.03 ps setup at SS, +3.28 ps hold at FF; IR sum 1.60% VDD and 1.62% VSS; scan shift 19 of 19 chains; floorplan and ECO limits checks pass | `runs/psr_top_revb.rst` |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
-commit db1fa5b, in 36 min 38 s with 3 threads a tool and an empty HOME, on a machine busy with sign-off runs (19 min 28 s at the landing before, on a quiet machine).
+commit 6e20067, in 24 min 07 s with an empty HOME, on a machine busy with a
+clean rebuild and a sign-off run (19 min 28 s at an earlier landing, on a
+quiet machine).
 
 ## Test command
 
@@ -135,23 +138,19 @@ Closed: the specification, the reference model and the self-checking bench
 and 19 of 20 in control logic at the top, 100% at the lane), RTL freeze,
 revision A of both levels with every own check (SIGNOFF PASS psr_lane,
 SIGNOFF PASS psr_top after the ECO round, flat timing, scan shift, Vt share,
-floorplans), the ECO round on routed databases, and revision B of the lane
-(SIGNOFF PASS psr_lane_revb).
+floorplans), the ECO round on routed databases, revision B of both levels
+with every own check (SIGNOFF PASS psr_lane_revb and psr_top_revb, flat
+timing, scan shift through all 19 chains, floorplan, ECO limits), and the
+hand-off views of both revisions (`make handoff`).
 
 Open:
-- Revision B of the top is not signed off (`runs/psr_top_revb.rst`): its
-  sign-off run fails `routing` on three M3 corner spacings, each between a
-  repeater net of pipe 2 that the ECO round routed and a net that it held
-  as special wiring, which the round's router did not report. The round
-  must check the routed nets against the held ones once they have their
-  wires back and route each such pair together. The deck check finds the
-  same spacings (7), and `levels` needs the lane's revision B run again on
-  its present GDS. The scan shift simulation of the revision B top had not
-  ended when this record was written.
-- One `make signoff` from a clean checkout over both revisions has not been
-  run on the current flow. The last such run (`runs/make_signoff.rst`)
-  predates the ECO round and revision B. Until it passes, the design is not
-  signed off as a whole and the release is not named 1.0.
+- One `make signoff` from a clean checkout over both revisions has not
+  ended (`runs/make_signoff.rst`). The first such run rebuilt the lane with
+  the same DEF as the working build and the top through routing, and then
+  found that its own command-line settings had entered every stage stamp,
+  which commit 16faa4a fixed. A new clean run at that commit was going when
+  this was written. Until one passes, the design is not signed off as a
+  whole and the release is not named 1.0.
 - The lane's hold buffers: 2,621 of 2,624 scan hold misses on the lane's
   tree come from skew between chain neighbours on different leaves, and a
   restitch along the tree cut the hold buffers from 3,718 to 709 at the
