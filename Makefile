@@ -47,11 +47,11 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" $(2)
 
 # A stage runs again when the content of its inputs or of the command-line
-# settings changes. The thread count and the sign-off run's settings build
+# settings changes. The thread counts and the sign-off run's settings build
 # nothing, so they stay out. Each stamp holds a hash and is rewritten only
 # then, so make's date comparison follows content. A stamp also hashes the
 # stamp of the stage before it.
-stamp_settings = $(filter-out NUM_CORES=% SIGNOFF_CORES=% SIGNOFF_OPTIONS=%,$(MAKEOVERRIDES))
+stamp_settings = $(filter-out NUM_CORES=% SIGNOFF_CORES=% SIGNOFF_OPTIONS=% CHECK_JOBS=%,$(MAKEOVERRIDES))
 stamp = scripts/stamp.sh $(1) "$(stamp_settings) $(DONT_USE_CELLS)" $(2)
 
 # check_constraints LEVEL, STAGE: the SDC of every mode against a stage's database

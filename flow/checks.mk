@@ -109,9 +109,11 @@ check-faults-revb: $(revb_lane_start) $(revb_top_start)
 # environment, because on their command line it would enter every stamp.
 # The lane's two sign-off runs go while the top is built, and the top's two
 # runs side by side after them, each with SIGNOFF_CORES threads. Then our own
-# checks, with -k so that every failure shows. A run that ends SIGNOFF OPEN
-# exits 0, so we require SIGNOFF PASS on the last line of each.
+# checks, CHECK_JOBS at a time (most take one thread), with -k so that every
+# failure shows. A run that ends SIGNOFF OPEN exits 0, so we require SIGNOFF
+# PASS on the last line of each.
 SIGNOFF_CORES ?= $(NUM_CORES)
+CHECK_JOBS ?= 4
 .PHONY: signoff signoff-psr_lane-verdict signoff-psr_top-verdict signoff-psr_lane_revb-verdict \
   signoff-psr_top_revb-verdict
 signoff:
@@ -122,7 +124,7 @@ signoff:
 	  top=$$?; wait $$lane; lane=$$?; cat $(BUILD)/signoff_psr_lane.make.log; \
 	  LANE_SOURCE=routed $(MAKE) --no-print-directory -k -j 2 signoff-psr_top-verdict signoff-psr_top_revb-verdict; \
 	  top_signoff=$$?; \
-	  LANE_SOURCE=routed $(MAKE) --no-print-directory -k checks checks-revb; checks=$$?; \
+	  LANE_SOURCE=routed $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks checks-revb; checks=$$?; \
 	  echo "make signoff: lane sign-off $$lane, top build $$top, top sign-off $$top_signoff, checks $$checks (0 is a pass)"; \
 	  [ $$lane -eq 0 ] && [ $$top -eq 0 ] && [ $$top_signoff -eq 0 ] && [ $$checks -eq 0 ]
 
