@@ -92,3 +92,22 @@ equal those of the working build, stage by stage. That checkout's build was
 no longer clean, so a new clone at 16faa4a with an empty ``build/`` runs
 ``make signoff NUM_CORES=8 SIGNOFF_OPTIONS=--record`` as one command. It
 had not ended when this record was committed.
+
+The own checks at the end of ``make signoff`` now run four at a time
+(commit 8dbc64a). On the working build's revision A and B databases, with
+the same targets and ``-j 4``, every one passed in 22 min 51 s::
+
+   SCAN SHIFT PASS: 4 of 4 chains shift 2233 bits through, at a 10.0 ns period
+   SCAN SHIFT PASS: 19 of 19 chains shift 2233 bits through, at a 10.0 ns period
+   FOUR-STATE PASS
+   VT SHARE PASS
+   FLAT TIMING PASS
+   IR SUM PASS
+   FLOORPLAN PASS
+   ECO LIMITS PASS
+
+(each scan shift line twice, for revisions A and B; flat timing and IR sum
+twice; floorplan four times; ECO limits twice). From an empty build, the
+whole target needs about six hours on this machine: the lane 2 h 20 min,
+the top 1 h 30 min, the two ECO rounds and views 50 min, the top's two
+sign-off runs side by side 1 h 10 min, the checks 25 min.
