@@ -108,6 +108,6 @@ the same targets and ``-j 4``, every one passed in 22 min 51 s::
 
 (each scan shift line twice, for revisions A and B; flat timing and IR sum
 twice; floorplan four times; ECO limits twice). From an empty build, the
-whole target needs about six hours on this machine: the lane 2 h 20 min,
+whole target needs about 6 h 15 min on this machine: the lane 2 h 20 min,
 the top 1 h 30 min, the two ECO rounds and views 50 min, the top's two
 sign-off runs side by side 1 h 10 min, the checks 25 min.
