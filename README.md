@@ -31,10 +31,10 @@ SIGNOFF PASS psr_lane_revb, and SIGNOFF PASS psr_top_revb once the ECO round
 checked its routed nets against the held ones and routed the three pairs
 that broke M3 corner spacing again. The top's round meets the 472 ps
 budgets (+18.0 ps at SS) within the late-change limits (173 of 10,452
-instances, 1.66%). A `make signoff` from a clean checkout was started in
-this record's session and had rebuilt the lane (DEF byte for byte the
-working build's) when this commit was made (`runs/make_signoff.rst`), so
-this is not yet release 1.0.
+instances, 1.66%). A clean checkout rebuilt the lane with a DEF byte for
+byte the working build's, but one `make signoff` from a clean checkout has
+not yet run to its end (`runs/make_signoff.rst`), so this is not yet
+release 1.0.
 
 ## Targets and measured results
 
