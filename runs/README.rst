@@ -261,3 +261,13 @@ page.
      - 0 (router, checker, sign-off routing and drc)
      - 1,527
      - *Revision B ECO*
+   * - Release 1.0: both revisions of both levels from an empty build by one make signoff, commit ed56912
+     - lane, top
+     - sign-off (PASS at all four), every own check (PASS)
+     - lane +11.0, top +38.9 (A) and +20.1 (B)
+     - 0
+     - lane +10.4, top +3.5 (FF); flat +3.29 (A) and +3.28 (B) at FF
+     - 0
+     - 0
+     - 3,960 (lane), 1,502 (A) and 1,527 (B) (top)
+     - *Release 1.0* in *Whole sign-off from an empty build*
