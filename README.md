@@ -70,9 +70,7 @@ run, one `make signoff` on a clean checkout at commit ed56912
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
-commit 6e20067, in 24 min 07 s with an empty HOME, on a machine busy with a
-clean rebuild and a sign-off run (19 min 28 s at an earlier landing, on a
-quiet machine).
+commit 4ce20dc, in 17 min 40 s with an empty HOME, on a quiet machine.
 
 ## Test command
 
