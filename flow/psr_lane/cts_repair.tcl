@@ -1,5 +1,13 @@
-# psr_lane timing repair on the built tree
+# psr_lane scan order and timing repair on the built tree
 source flow/lib/clock_tree.tcl
+
+# Scan order along the tree
+# The lane has one clock, so one walk of the core_clk tree orders all four
+# chains. Placement stitched them by location, and the repair below would
+# otherwise buffer most scan inputs against the skew between leaves
+# (runs/psr_lane_restitch.rst).
+source flow/lib/clock_scan_order.tcl
+scan_order_along_tree {core_clk {0 1 2 3}}
 
 # SRAM clocks
 # Each SRAM gets a buffer beside its clock pin, fed from the tree three stages

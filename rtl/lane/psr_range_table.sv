@@ -162,7 +162,12 @@ module psr_range_table #(
   end
 
   // Read back
+  // At most one entry's number equals the address, so the read select is an
+  // AND-OR over the entries. The for loop of if statements that stood here
+  // gave a priority chain of about a dozen gates behind the address decode,
+  // the lane's worst path from the address register to the response register.
   always_comb begin
+    logic [RANGE_ENTRIES-1:0] read_select;
     logic        read_valid;
     logic [19:0] read_base;
     logic [19:0] read_limit;
@@ -176,13 +181,12 @@ module psr_range_table #(
     read_algorithm = '0;
     read_offset = '0;
     for (int i = 0; i < RANGE_ENTRIES; i++) begin
-      if (address == 11'(i)) begin
-        read_valid = entry_valid[i];
-        read_base = entry_base[i];
-        read_limit = entry_limit[i];
-        read_algorithm = entry_algorithm[i];
-        read_offset = entry_offset[i];
-      end
+      read_select[i] = address == 11'(i);
+      read_valid = read_valid | (read_select[i] & entry_valid[i]);
+      read_base = read_base | ({20{read_select[i]}} & entry_base[i]);
+      read_limit = read_limit | ({20{read_select[i]}} & entry_limit[i]);
+      read_algorithm = read_algorithm | ({2{read_select[i]}} & entry_algorithm[i]);
+      read_offset = read_offset | ({10{read_select[i]}} & entry_offset[i]);
     end
     read_start = read_offset + read_base[9:0];
     read_data = {read_valid, 11'b0, read_algorithm, read_start, read_limit, read_base};
