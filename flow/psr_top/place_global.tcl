@@ -1,4 +1,4 @@
-# psr_top after global placement: east reserve fence and scan chains
+# psr_top after global placement: east reserve fence, reset copies and scan chains
 
 # East reserve fence
 # Global placement has put pipe 3's result registers into the reserve. The
@@ -12,6 +12,69 @@ foreach region [$block getRegions] {
     }
     odb::dbRegion_destroy $region
   }
+}
+
+# Core logic reset copies
+# Each lane and each translate stage has its own copy of the core logic reset
+# register. The placer leaves a copy on the line from logic_delay[6] to its
+# load, so we move it, and the inverters and buffers behind it, to the middle
+# of its load before legalization: the lane's reset pin, or the translate
+# stage's gates. The long wire is then on the copy's input, a path without
+# logic.
+proc pass_through {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [regexp {^(BUF|HB|INV)} [$master getName]]}]
+}
+
+proc place_beside_loads {flop} {
+  set movers [list $flop]
+  set xs {}
+  set ys {}
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[pass_through $inst]} {
+        lappend movers $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+        continue
+      }
+      set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} {
+    error "reset copy: [$flop getName] has no load"
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  foreach inst $movers {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "reset copy [$flop getName]: [llength $xs] loads, placed at\
+    ([format %.1f [ord::dbu_to_microns $x]], [format %.1f [ord::dbu_to_microns $y]]) um with [expr {[llength $movers] - 1}] buffers"
+}
+
+set copies 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_reset_control\.(lane|translate)_reset_n\[[0-3]\]} [string map {\\ {}} [$inst getName]]]} {
+    place_beside_loads $inst
+    incr copies
+  }
+}
+if {$copies != 8} {
+  error "reset copy: $copies copies of the core logic reset register, 8 expected"
 }
 
 # Scan chains

@@ -2,7 +2,8 @@
 // Each reset port is synchronized into both clocks. A domain stops its FIFO ends as soon as
 // either reset is seen, resets them 4 cfg_clk or 8 core_clk cycles later, and starts again only
 // when it has left reset and sees through a synchronizer that the other domain has too.
-// The core logic reset follows core_rst_n alone and leaves from the last flop of its delay line.
+// The core logic reset follows core_rst_n alone and leaves from the last flop of its delay line,
+// which has a copy for each lane and each translate stage.
 module psr_reset_control (
   input  logic core_clk,
   input  logic cfg_clk,
@@ -11,6 +12,8 @@ module psr_reset_control (
   output logic core_stop,
   output logic core_config_reset_n,
   output logic core_logic_reset_n,
+  output logic [3:0] lane_reset_n,
+  output logic [3:0] translate_reset_n,
   output logic cfg_stop,
   output logic cfg_side_reset_n,
   output logic cfg_packet_reset_n
@@ -62,11 +65,32 @@ module psr_reset_control (
 
   always_ff @(posedge core_clk) begin
     config_delay <= {config_delay[6:0], either_in_core_n};
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
     logic_delay <= {logic_delay[6:0], core_port_in_core_n};
   end
 
   assign core_config_reset_n = config_delay[7];
   assign core_logic_reset_n = logic_delay[7];
+
+  // Core logic reset copies
+  // The lanes and translate stages span the whole band, so each takes its own
+  // copy of the delay line's last stage, loaded from the stage before it like
+  // logic_delay[7]. keep on each register stops synthesis from merging the
+  // copies and logic_delay[7] back into one.
+  for (genvar k = 0; k < 4; k++) begin : g_reset_copy
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      lane_reset_n[k] <= logic_delay[6];
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      translate_reset_n[k] <= logic_delay[6];
+    end
+  end
 
   // Configuration side delay line
   assign either_in_cfg_n = core_port_in_cfg_n & cfg_port_in_cfg_n;

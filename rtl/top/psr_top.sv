@@ -71,6 +71,8 @@ module psr_top (
   logic        core_stop;
   logic        core_config_reset_n;
   logic        core_logic_reset_n;
+  logic [3:0]  lane_reset_n;
+  logic [3:0]  translate_reset_n;
   logic        cfg_stop;
   logic        cfg_side_reset_n;
   logic        cfg_packet_reset_n;
@@ -128,6 +130,8 @@ module psr_top (
     .core_stop           (core_stop),
     .core_config_reset_n (core_config_reset_n),
     .core_logic_reset_n  (core_logic_reset_n),
+    .lane_reset_n        (lane_reset_n),
+    .translate_reset_n   (translate_reset_n),
     .cfg_stop            (cfg_stop),
     .cfg_side_reset_n    (cfg_side_reset_n),
     .cfg_packet_reset_n  (cfg_packet_reset_n)
@@ -331,7 +335,7 @@ module psr_top (
   // Lanes
   psr_lane u_lane0 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_logic_reset_n),
+    .core_rst_n       (lane_reset_n[0]),
     .lookup_valid     (lookup0_valid),
     .lookup_label     (lookup0_label),
     .lookup_hash      (lookup0_hash),
@@ -357,7 +361,7 @@ module psr_top (
 
   psr_lane u_lane1 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_logic_reset_n),
+    .core_rst_n       (lane_reset_n[1]),
     .lookup_valid     (lookup1_valid),
     .lookup_label     (lookup1_label),
     .lookup_hash      (lookup1_hash),
@@ -383,7 +387,7 @@ module psr_top (
 
   psr_lane u_lane2 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_logic_reset_n),
+    .core_rst_n       (lane_reset_n[2]),
     .lookup_valid     (lookup2_valid),
     .lookup_label     (lookup2_label),
     .lookup_hash      (lookup2_hash),
@@ -409,7 +413,7 @@ module psr_top (
 
   psr_lane u_lane3 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_logic_reset_n),
+    .core_rst_n       (lane_reset_n[3]),
     .lookup_valid     (lookup3_valid),
     .lookup_label     (lookup3_label),
     .lookup_hash      (lookup3_hash),
@@ -438,7 +442,7 @@ module psr_top (
   // Translate stages
   psr_translate u_translate0 (
     .clk              (core_clk),
-    .reset_n          (core_logic_reset_n),
+    .reset_n          (translate_reset_n[0]),
     .member_valid     (member_valid[0]),
     .member_neighbor  (member_neighbor[0]),
     .member_algorithm (member_algorithm[0]),
@@ -464,7 +468,7 @@ module psr_top (
 
   psr_translate u_translate1 (
     .clk              (core_clk),
-    .reset_n          (core_logic_reset_n),
+    .reset_n          (translate_reset_n[1]),
     .member_valid     (member_valid[1]),
     .member_neighbor  (member_neighbor[1]),
     .member_algorithm (member_algorithm[1]),
@@ -490,7 +494,7 @@ module psr_top (
 
   psr_translate u_translate2 (
     .clk              (core_clk),
-    .reset_n          (core_logic_reset_n),
+    .reset_n          (translate_reset_n[2]),
     .member_valid     (member_valid[2]),
     .member_neighbor  (member_neighbor[2]),
     .member_algorithm (member_algorithm[2]),
@@ -516,7 +520,7 @@ module psr_top (
 
   psr_translate u_translate3 (
     .clk              (core_clk),
-    .reset_n          (core_logic_reset_n),
+    .reset_n          (translate_reset_n[3]),
     .member_valid     (member_valid[3]),
     .member_neighbor  (member_neighbor[3]),
     .member_algorithm (member_algorithm[3]),
