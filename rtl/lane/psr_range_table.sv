@@ -4,6 +4,7 @@
 // hit wins and a one-hot mux gives its algorithm, its overflow bit and the low
 // ten bits of start minus base, so that the index is a 10-bit add. A write to
 // an entry between a lookup's compare and its select marks that lookup racing.
+// A read-back registers its one-hot entry select a cycle ahead of the data.
 module psr_range_table #(
   parameter int RANGE_ENTRIES = 32
 ) (
@@ -47,6 +48,7 @@ module psr_range_table #(
   logic [RANGE_ENTRIES-1:0]       first_hit;
   logic [1:0]                     hit_algorithm;
   logic [9:0]                     hit_offset;
+  logic [RANGE_ENTRIES-1:0]       read_select;
 
   // Entry storage
   always_comb begin
@@ -162,12 +164,19 @@ module psr_range_table #(
   end
 
   // Read back
-  // At most one entry's number equals the address, so the read select is an
-  // AND-OR over the entries. The for loop of if statements that stood here
-  // gave a priority chain of about a dozen gates behind the address decode,
-  // the lane's worst path from the address register to the response register.
+  // A range read finishes in the second cycle after the command register
+  // loads the address, which holds until then. The entry select is therefore
+  // decoded and registered in the first cycle, and the one-hot AND-OR, the
+  // start add and the response select take the second. Decoded in the same
+  // cycle as the mux, the read was the lane's worst path, and its decode nets
+  // could lose 35 ps to the router's choice of branch.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RANGE_ENTRIES; i++) begin
+      read_select[i] <= address == 11'(i);
+    end
+  end
+
   always_comb begin
-    logic [RANGE_ENTRIES-1:0] read_select;
     logic        read_valid;
     logic [19:0] read_base;
     logic [19:0] read_limit;
@@ -181,7 +190,6 @@ module psr_range_table #(
     read_algorithm = '0;
     read_offset = '0;
     for (int i = 0; i < RANGE_ENTRIES; i++) begin
-      read_select[i] = address == 11'(i);
       read_valid = read_valid | (read_select[i] & entry_valid[i]);
       read_base = read_base | ({20{read_select[i]}} & entry_base[i]);
       read_limit = read_limit | ({20{read_select[i]}} & entry_limit[i]);
