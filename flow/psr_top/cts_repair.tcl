@@ -31,6 +31,13 @@ remove_unloaded_clock_buffers
 attach_sram_clocks 50 80
 report_clock_balance
 
+# Scan order along the tree
+# Placement stitched chains 16 to 18 by location, and the repair below would
+# buffer most of their scan inputs against the skew between leaves, so they
+# are ordered by a walk of the finished tree, each chain in its own clock.
+source flow/lib/clock_scan_order.tcl
+scan_order_along_tree {core_clk {16 17} cfg_clk {18}}
+
 # Port budgets against the built tree
 # The port delays read so far count from an ideal clock. We drop them and read
 # the SDC again, which now refers them to the register nearest the mean arrival.
