@@ -43,6 +43,7 @@ check-floorplan-psr_top: $(check_top_database)
 # The IR sum test plants its drops in a copy of the lane's sign-off report.
 check-faults: $(check_lane_database) $(check_top_database)
 	tests/floorplan_faults.sh psr_lane $(word 1,$^)
+	tests/floorplan_faults.sh psr_top $(word 2,$^)
 	tests/scan_shift_fault.sh psr_lane $(word 1,$^) $(CHECKS)/scan_shift_fault
 	tests/four_state_fault.sh $(CHECKS)/four_state_fault
 	tests/vt_share_fault.sh $(word 1,$^) $(word 2,$^)
@@ -62,17 +63,22 @@ revb_top_start = $(BUILD)/psr_top/results/asap7/psr_top/base/6_final.odb
 revb_lane_database = $(BUILD)/psr_lane/results/asap7/psr_lane/revb/6_final.odb
 revb_top_database = $(BUILD)/psr_top/results/asap7/psr_top/revb/6_final.odb
 
-.PHONY: checks-revb check-scan-psr_lane_revb check-scan-psr_top_revb check-flat-timing-revb check-ir-sum-revb \
-  check-floorplan-psr_lane_revb check-floorplan-psr_top_revb check-eco-limits-psr_lane check-eco-limits-psr_top \
-  check-faults-revb
-checks-revb: check-scan-psr_lane_revb check-scan-psr_top_revb check-flat-timing-revb check-ir-sum-revb \
-  check-floorplan-psr_lane_revb check-floorplan-psr_top_revb check-eco-limits-psr_lane check-eco-limits-psr_top
+.PHONY: checks-revb check-scan-psr_lane_revb check-scan-psr_top_revb check-vt-share-revb check-flat-timing-revb \
+  check-ir-sum-revb check-floorplan-psr_lane_revb check-floorplan-psr_top_revb check-eco-limits-psr_lane \
+  check-eco-limits-psr_top check-faults-revb
+checks-revb: check-scan-psr_lane_revb check-scan-psr_top_revb check-vt-share-revb check-flat-timing-revb \
+  check-ir-sum-revb check-floorplan-psr_lane_revb check-floorplan-psr_top_revb check-eco-limits-psr_lane \
+  check-eco-limits-psr_top
 
 check-scan-psr_lane_revb: $(revb_lane_database)
 	scripts/scan_shift/run.sh psr_lane $< $(CHECKS)/scan_shift/psr_lane_revb
 
 check-scan-psr_top_revb: $(revb_top_database) $(revb_lane_database)
 	scripts/scan_shift/run.sh psr_top $< $(CHECKS)/scan_shift/psr_top_revb $(word 2,$^)
+
+check-vt-share-revb: $(revb_lane_database) $(revb_top_database)
+	REVISION=B LANE_DATABASE=$(word 1,$^) TOP_DATABASE=$(word 2,$^) \
+	  openroad -exit -no_init -threads 1 scripts/check_vt_share.tcl
 
 check-flat-timing-revb:
 	REVISION=B scripts/check_flat_timing.sh $(signoff_out)/psr_top_revb $(signoff_out)/psr_lane_revb \

@@ -1,7 +1,8 @@
 # Hand-off views of each level and revision
 # build/handoff/LEVEL/REVISION holds the GDS, the abstract LEF, Liberty at
 # SS, TT and FF, the netlist, the SPEF of each corner and the SDC of each
-# mode. The SDCs are the constraints that sign-off reads.
+# mode. The SDCs are the constraints that sign-off reads, with revision A's
+# read into revision B's, so that each hand-off SDC stands alone.
 
 handoff := $(BUILD)/handoff
 
@@ -14,8 +15,11 @@ handoff-$(1)-$(2): $(BUILD)/$(1)/results/asap7/$(1)/$(3)/6_final.gds \
 	mkdir -p $(handoff)/$(1)/$(2)
 	cp $$< $(handoff)/$(1)/$(2)/$(1).gds
 	cp $$(wordlist 2,$$(words $$^),$$^) $(handoff)/$(1)/$(2)/
-	cp constraints/$(4).func.sdc $(handoff)/$(1)/$(2)/$(1).func.sdc
-	cp constraints/$(4).shift.sdc $(handoff)/$(1)/$(2)/$(1).shift.sdc
+	for mode in func shift; do \
+	  awk '$$$$1 == "source" && /info script/ { file = $$$$NF; sub(/\]$$$$/, "", file); \
+	      while ((getline line < ("constraints/" file)) > 0) print line; next } { print }' \
+	    constraints/$(4).$$$$mode.sdc >$(handoff)/$(1)/$(2)/$(1).$$$$mode.sdc; \
+	done
 	ls -l $(handoff)/$(1)/$(2)
 endef
 

@@ -130,6 +130,124 @@ proc moved_port { name } {
   return 0
 }
 
+# Scan chain walk
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock port that a clock pin's net comes from, through buffers,
+# inverters and clock gates
+proc clock_root { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if { $driver eq "" } {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      set input [$inst findITerm CLK]
+    }
+    if { $input == "NULL" } {
+      return "[$inst getName]"
+    }
+    set net [$input getNet]
+  }
+  return "too deep"
+}
+
+proc is_pass_through { inst } {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+# Follow a chain from a net: through buffers and inverters to the next SI pin,
+# or to an output port or a block's scan input
+proc chain_next { net } {
+  set frontier [list $net]
+  for { set depth 0 } { $depth < 32 && [llength $frontier] } { incr depth } {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if { $pin eq "SI" } {
+          return [list flop $inst]
+        }
+        if { [[$inst getMaster] isBlock] && [string match scan_in* $pin] } {
+          return [list block $iterm]
+        }
+      }
+      foreach bterm [$current getBTerms] {
+        if { [$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]] } {
+          return [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isOutputSignal] && [is_pass_through $inst] } {
+          set output [driver_out $inst]
+          if { $output ne "" } {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return {}
+}
+
+proc driver_out { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# The flops of a chain from its scan input, in order
+proc chain_flops { chain } {
+  set bterm [[ord::get_db_block] findBTerm "scan_in\[$chain\]"]
+  if { $bterm == "NULL" } {
+    return {}
+  }
+  set net [$bterm getNet]
+  set flops {}
+  while { [llength $flops] < 100000 } {
+    lassign [chain_next $net] kind inst
+    if { $kind ne "flop" } {
+      break
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# Exchange the nets on two pins
+proc swap_nets { first second } {
+  set first_net [$first getNet]
+  set second_net [$second getNet]
+  $first disconnect
+  $second disconnect
+  $first connect $second_net
+  $second connect $first_net
+}
+
 # Deliberate faults, planted in memory only
 set fault [expr { [info exists ::env(FAULT)] ? $::env(FAULT) : "" }]
 proc first_macro { } {
@@ -213,6 +331,42 @@ switch $fault {
     set shape [list [$box getTechLayer] [expr { [$box xMin] + 48 }] [$box yMin] [expr { [$box xMax] + 48 }] [$box yMax]]
     odb::dbBox_destroy $box
     odb::dbBox_create $pin {*}$shape
+  }
+  chain_domain {
+    # Exchange the first flop of chain 16 (core_clk) with that of chain 18
+    # (cfg_clk), with every flop still on a chain and each chain at its length
+    set core [chain_flops 16]
+    set config [chain_flops 18]
+    if { [llength $core] < 2 || [llength $config] < 2 } {
+      error "check_floorplan: chain_domain needs the top's chains 16 and 18"
+    }
+    swap_nets [[lindex $core 0] findITerm SI] [[lindex $config 0] findITerm SI]
+    swap_nets [[lindex $core 1] findITerm SI] [[lindex $config 1] findITerm SI]
+  }
+  chain_length {
+    # Move the first flop of the shortest core_clk chain to the head of the
+    # longest, so that their lengths differ by two or more
+    set order {}
+    foreach {chain clock} $target(chains) {
+      if { $clock eq "core_clk" } {
+        lappend order [list $chain [llength [chain_flops $chain]]]
+      }
+    }
+    set order [lsort -integer -index 1 $order]
+    set from [chain_flops [lindex $order 0 0]]
+    set to [chain_flops [lindex $order end 0]]
+    set moved [[lindex $from 0] findITerm SI]
+    set next [[lindex $from 1] findITerm SI]
+    set head [[lindex $to 0] findITerm SI]
+    set into [$moved getNet]
+    set out [$next getNet]
+    set entry [$head getNet]
+    foreach iterm [list $moved $next $head] {
+      $iterm disconnect
+    }
+    $next connect $into
+    $moved connect $entry
+    $head connect $out
   }
   default { error "check_floorplan: no fault $fault" }
 }
@@ -509,94 +663,6 @@ if { $level eq "psr_top" } {
 }
 
 # Scan: every flop is a scan flop, on exactly one chain, in one clock domain
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# The clock port that a clock pin's net comes from, through buffers,
-# inverters and clock gates
-proc clock_root { net } {
-  for { set depth 0 } { $depth < 64 } { incr depth } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] eq "INPUT" } {
-        return [$bterm getName]
-      }
-    }
-    set driver [driver_of $net]
-    if { $driver eq "" } {
-      return "undriven"
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm A]
-    if { $input == "NULL" } {
-      set input [$inst findITerm CLK]
-    }
-    if { $input == "NULL" } {
-      return "[$inst getName]"
-    }
-    set net [$input getNet]
-  }
-  return "too deep"
-}
-
-proc is_pass_through { inst } {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
-}
-
-# Follow a chain from a net: through buffers and inverters to the next SI pin,
-# or to an output port or a block's scan input
-proc chain_next { net } {
-  set frontier [list $net]
-  for { set depth 0 } { $depth < 32 && [llength $frontier] } { incr depth } {
-    set next {}
-    foreach current $frontier {
-      foreach iterm [$current getITerms] {
-        if { [$iterm isOutputSignal] } {
-          continue
-        }
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if { $pin eq "SI" } {
-          return [list flop $inst]
-        }
-        if { [[$inst getMaster] isBlock] && [string match scan_in* $pin] } {
-          return [list block $iterm]
-        }
-      }
-      foreach bterm [$current getBTerms] {
-        if { [$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]] } {
-          return [list port [$bterm getName]]
-        }
-      }
-      foreach iterm [$current getITerms] {
-        set inst [$iterm getInst]
-        if { ![$iterm isOutputSignal] && [is_pass_through $inst] } {
-          set output [driver_out $inst]
-          if { $output ne "" } {
-            lappend next $output
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return {}
-}
-
-proc driver_out { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
-      return [$iterm getNet]
-    }
-  }
-  return ""
-}
-
 set plain {}
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -613,6 +679,7 @@ result scan_flops [expr { ![llength $plain] && [llength $scan_flops] }] \
 set on_chain [dict create]
 set chain_problems {}
 set lengths {}
+set domain_lengths [dict create]
 foreach {chain clock} $target(chains) {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
@@ -654,6 +721,7 @@ foreach {chain clock} $target(chains) {
     lappend chain_problems "chain $chain clocks [dict keys $clocks], planned $clock"
   }
   lappend lengths $length
+  dict lappend domain_lengths $clock $chain $length
 }
 # At the top, chains 0 to 15 run through the lanes: scan_in[4k+i] reaches
 # lane k's scan_in[i], and its scan_out[i] reaches scan_out[4k+i]
@@ -681,6 +749,24 @@ if { $missing } {
 }
 result scan_chains [expr { ![llength $chain_problems] }] \
   [expr { [llength $chain_problems] ? [join $chain_problems {; }] : "chains of $lengths flops, each in its clock domain[expr { $level eq {psr_top} ? {, and 16 lane chains joined to their ports} : {} }]" }]
+
+# Chain lengths: the chains of one clock within one flop of each other
+set balanced 1
+set spreads {}
+dict for {clock entries} $domain_lengths {
+  set counts [dict values $entries]
+  set spread [expr { [tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] }]
+  if { $spread > 1 } {
+    set balanced 0
+  }
+  if { [llength $counts] == 1 } {
+    lappend spreads "$clock chain [dict keys $entries] of $counts flops"
+  } else {
+    lappend spreads "$clock chains [join [dict keys $entries] {, }] of [join $counts {, }] flops (spread $spread)"
+  }
+}
+result chain_lengths [expr { $balanced && [dict size $domain_lengths] }] \
+  "[join $spreads {; }], at most 1 flop apart within a clock"
 
 if { $failures } {
   puts "FLOORPLAN FAIL ($failures checks failed)"

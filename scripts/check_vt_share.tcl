@@ -4,6 +4,9 @@
 #   LANE_DATABASE, TOP_DATABASE  placed or routed databases
 #   FAULT                        optional: "slvt" turns the lane's LVT logic
 #                                cells into SLVT in memory before counting
+#   REVISION                     optional: A (default) or B, which only names
+#                                the lines psr_lane_revb, psr_top_revb and
+#                                resolver_revb
 
 set slvt_limit 32.0
 set estimate 110000
@@ -72,6 +75,12 @@ proc deviation { cells estimate } {
 }
 
 set fault [expr { [info exists ::env(FAULT)] && $::env(FAULT) eq "slvt" }]
+set revision [expr { [info exists ::env(REVISION)] ? $::env(REVISION) : "A" }]
+if { $revision ni {A B} } {
+  puts "VT SHARE FAIL: no revision $revision"
+  exit 1
+}
+set suffix [expr { $revision eq "B" ? "_revb" : "" }]
 if { [catch {
   set lane [count $::env(LANE_DATABASE) $fault]
   set top [count $::env(TOP_DATABASE) 0]
@@ -81,7 +90,7 @@ if { [catch {
 }
 
 # Each level
-foreach level {psr_lane psr_top} counts [list $lane $top] estimate_cells {24000 14000} {
+foreach level [list psr_lane$suffix psr_top$suffix] counts [list $lane $top] estimate_cells {24000 14000} {
   set cells [dict get $counts logic]
   set slvt [dict get $counts SL]
   puts [format "%s: %d cells, %+.1f%% against the estimate of %d, LVT %d, SLVT %d, RVT %d, %d SRAM macros, %d taps and fillers" \
@@ -99,15 +108,16 @@ foreach level {psr_lane psr_top} counts [list $lane $top] estimate_cells {24000 
 set cells [expr { 4 * [dict get $lane logic] + [dict get $top logic] }]
 set slvt [expr { 4 * [dict get $lane SL] + [dict get $top SL] }]
 set macros [expr { 4 * [dict get $lane macros] + [dict get $top macros] }]
-puts [format "resolver: %d cells (top %d + 4 x lane %d), %+.1f%% against the estimate of %d, %d SRAM macros" \
-  $cells [dict get $top logic] [dict get $lane logic] [deviation $cells $estimate] $estimate $macros]
+puts [format "resolver%s: %d cells (top %d + 4 x lane %d), %+.1f%% against the estimate of %d, %d SRAM macros" \
+  $suffix $cells [dict get $top logic] [dict get $lane logic] [deviation $cells $estimate] $estimate $macros]
 result [expr { [share $slvt $cells] <= $slvt_limit }] \
-  [format "resolver SLVT: %.1f%% of cells (at most %.0f%%)" [share $slvt $cells] $slvt_limit]
+  [format "resolver%s SLVT: %.1f%% of cells (at most %.0f%%)" $suffix [share $slvt $cells] $slvt_limit]
 
-puts "FIGURE lane_cells [dict get $lane logic]"
-puts "FIGURE top_cells [dict get $top logic]"
-puts "FIGURE resolver_cells $cells"
-puts [format "FIGURE resolver_cells_deviation_pct %.1f" [deviation $cells $estimate]]
-puts [format "FIGURE resolver_slvt_pct %.1f" [share $slvt $cells]]
-puts [expr { $failures ? "VT SHARE FAIL" : "VT SHARE PASS" }]
+puts "FIGURE lane${suffix}_cells [dict get $lane logic]"
+puts "FIGURE top${suffix}_cells [dict get $top logic]"
+puts "FIGURE resolver${suffix}_cells $cells"
+puts [format "FIGURE resolver%s_cells_deviation_pct %.1f" $suffix [deviation $cells $estimate]]
+puts [format "FIGURE resolver%s_slvt_pct %.1f" $suffix [share $slvt $cells]]
+set verdict [expr { $failures ? "VT SHARE FAIL" : "VT SHARE PASS" }]
+puts [expr { $revision eq "B" ? "$verdict revision B" : $verdict }]
 exit [expr { $failures ? 1 : 0 }]
