@@ -38,6 +38,16 @@ report_clock_balance
 source flow/lib/clock_scan_order.tcl
 scan_order_along_tree {core_clk {16 17} cfg_clk {18}}
 
+# The walk leaves a chain's end wherever the tree takes it, up to 460 um from
+# the scan ports, and scan_out keeps its 400 ps budget in functional mode. Each
+# chain is therefore turned to end on the flop nearest its scan_out, which
+# costs one long hop inside the chain, timed at 10 ns in shift mode. The end
+# flop's output also runs to its functional loads, and the repair hung the
+# port's branch from their far end, so the port gets a buffer of its own at
+# the flop.
+source flow/psr_top/cts_scan_ends.tcl
+rotate_chain_ends {16 17 18} BUFx2_ASAP7_75t_L
+
 # Port budgets against the built tree
 # The port delays read so far count from an ideal clock. We drop them and read
 # the SDC again, which now refers them to the register nearest the mean arrival.
