@@ -12,7 +12,7 @@ signoff_out := $(BUILD)/signoff
 .PHONY: checks check-scan-psr_lane check-scan-psr_top check-four-state check-vt-share check-flat-timing \
   check-ir-sum check-floorplan-psr_lane check-floorplan-psr_top check-faults
 checks: check-scan-psr_lane check-scan-psr_top check-four-state check-vt-share check-flat-timing \
-  check-ir-sum check-floorplan-psr_lane check-floorplan-psr_top
+  check-ir-sum check-floorplan-psr_lane check-floorplan-psr_top check-proofs
 
 check-scan-psr_lane: $(check_lane_database)
 	scripts/scan_shift/run.sh psr_lane $< $(CHECKS)/scan_shift/psr_lane
@@ -39,6 +39,19 @@ check-floorplan-psr_lane: $(check_lane_database)
 check-floorplan-psr_top: $(check_top_database)
 	LEVEL=psr_top DATABASE=$< openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
+# Formal proofs, each task of which must end in PASS
+# A proof still open after 30 minutes is a failure.
+proof_run = mkdir -p $(CHECKS)/proofs && \
+  timeout 1800 sby -f --sequential -j 2 --prefix $(CHECKS)/proofs/$(1) tests/$(1).sby | tee $(CHECKS)/proofs/$(1).log; \
+  status=$$?; tasks=$$(grep -c "DONE (" $(CHECKS)/proofs/$(1).log); passed=$$(grep -c "DONE (PASS" $(CHECKS)/proofs/$(1).log); \
+  if [ $$status -ne 0 ] || [ $$tasks -eq 0 ] || [ $$passed -ne $$tasks ]; then \
+    echo "$(1) is not proved: sby exit $$status, $$passed of $$tasks tasks passed"; exit 1; fi
+
+.PHONY: check-proofs
+check-proofs:
+	$(call proof_run,one_command)
+	$(call proof_run,entry_live)
+
 # Each own check, seen to fail on a bad input
 # The IR sum test plants its drops in a copy of the lane's sign-off report.
 check-faults: $(check_lane_database) $(check_top_database)
@@ -54,6 +67,7 @@ check-faults: $(check_lane_database) $(check_top_database)
 	tests/top_lane_count_fault.sh $(psr_top_results) $(LANE_VIEWS) $(CHECKS)/top_lane_count_fault
 	tests/top_scan_clock_fault.sh $(psr_top_results) $(CHECKS)/top_scan_clock_fault
 	tests/one_command_fault.sh $(CHECKS)/one_command_fault
+	tests/entry_live_fault.sh $(CHECKS)/entry_live_fault
 
 # Revision B
 # The ECO writes each level's revision B database beside its revision A
