@@ -181,3 +181,74 @@ run has not been made yet say so.
        delay.
      - Bench case RA-4, a port monitor in every run and a stream case in run
        ``test=reset_cut``.
+
+Release 1.1
+-----------
+
+Release 1.1 recovers area and power on the released block: the scan chains
+follow the clock tree, the lane's configuration read-back is fixed at its
+cause, and each lane and translate stage takes its own copy of the core
+logic reset register. The plan for it was reviewed against the released
+design's figures, and five findings were kept. The bench of release 1.0 is
+held unchanged for this release, so no row adds a bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1.1-1
+     - If the copied register were the second flop of the core reset's
+       two-flop synchronizer, eight second stages spread along the band
+       behind one first stage could resolve a metastable level differently
+       and leave reset in different cycles.
+     - high as reported; not a fault
+     - None needed. The copies are taken from the last stage of the
+       eight-stage delay line after the synchronizer, loaded from
+       ``logic_delay[6]``, so their input is synchronous and timed over a
+       whole cycle. The plan and the RTL comment say so.
+     - The reset path's slack before and after (``runs/psr_top_reset_copies.rst``)
+       and the locked bench's reset runs in the function sign-off.
+   * - R1.1-2
+     - With 3,000 fewer buffers in a lane, the SLVT share would rise above
+       the 32% limit.
+     - medium as reported; not a fault
+     - None needed. The case assumed a lane near 28% SLVT. The released lane
+       had 8.3%, and the recovered lane is still far below the limit.
+     - The Vt share check, which now runs on revision B as well as
+       revision A in ``make signoff``.
+   * - R1.1-3
+     - The address and reset copies add mutation sites that reach only their
+       own consumers, and the locked bench cannot gain a case, so a new
+       survivor would have no answer.
+     - medium
+     - The function sign-off with mutants ran on each RTL change before any
+       rebuild. Survivors that no legal input can expose get a formal proof,
+       and those that the locked bench misses are listed as open.
+     - The function sign-off runs named in ``runs/rtl_freeze.rst``, section
+       *Release 1.1*, and ``make check-proofs``.
+   * - R1.1-4
+     - With about 450 fewer hold buffers the top has fewer instances, so the
+       same revision B edit is a larger share of the 2% late-change limit,
+       and a fallback register at pipe 2 would move its result to *n* + 12,
+       which the locked bench would see.
+     - low to medium
+     - Revision B closes without a register on the new databases, as on
+       release 1.0, and the 2% is counted from the rebuilt database.
+     - The ECO limits check and the sign-off's ``frozen`` and ``goals``
+       checks of revision B.
+   * - R1.1-5
+     - Chains formed after the clock tree are not in the placed design that
+       CI checks, and a scan shift at 10 ns on both clocks would pass a chain
+       that mixes ``core_clk`` and ``cfg_clk``.
+     - low
+     - The placement-stage stitch stays, so CI keeps its chain check, and the
+       floorplan check in ``make signoff`` follows every chain on the final
+       databases of both levels and both revisions (count, ports, one domain
+       per chain, lengths within one flop in a domain).
+     - ``tests/floorplan_faults.sh``, whose planted ``chain_domain`` and
+       ``chain_length`` faults fail the check on the top's database.

@@ -208,9 +208,15 @@ Scan
 
 Every flop is a scan flop on one of 19 chains, and no chain mixes clock
 domains. A chain runs from each flop's ``QN`` to the next one's ``SI``, so
-the data inverts at every flop. The chains are stitched in placement order,
-and their order is in the final netlist. ``scan_en`` is also the test enable
-of every clock gate, so every gated clock runs during shift.
+the data inverts at every flop. The chains follow the clock tree: once the
+tree is built, each clock's tree is walked from its port, depth first, and
+the flops are taken leaf by leaf, so that neighbors on a chain mostly share a
+leaf and see little skew in shift. The walk is cut into chains of equal
+length on the same scan ports as before. At the top each chain is then turned
+to end on its flop nearest ``scan_out``, which has a buffer of its own towards
+the port. The order is in the final netlist, and an ATPG tool should read it
+from there. ``scan_en`` is also the test enable of every clock gate, so every
+gated clock runs during shift.
 
 .. list-table::
    :header-rows: 1
@@ -220,13 +226,13 @@ of every clock gate, so every gated clock runs during shift.
      - Flops per chain
    * - ``scan_in[4k]`` to ``scan_out[4k]``
      - lane *k*, ``core_clk``
-     - 1,084
+     - 1,096
    * - ``scan_in[4k+3:4k+1]`` to ``scan_out[4k+3:4k+1]``
      - lane *k*, ``core_clk``
-     - 1,085
+     - 1,097
    * - ``scan_in[16]``, ``scan_in[17]``
-     - top, ``core_clk``, west and east halves
-     - 679
+     - top, ``core_clk``
+     - 683
    * - ``scan_in[18]``
      - top, ``cfg_clk``
      - 429

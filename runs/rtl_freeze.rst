@@ -197,6 +197,108 @@ supported resets, so it has no case for it. In the sign-off run the mutant
 passed all ten runs, the three reset runs among them, with resets at the
 minimum length in mid-traffic.
 
-No formal check was made for this mutant. A miter of two lanes would have to
-share the twelve SRAM outputs and the range tables' state between the
-copies, which we did not build.
+Release 1.0 made no formal check for this mutant. Release 1.1 adds one,
+below.
+
+Release 1.1
+-----------
+
+Release 1.1 changed the RTL in two places, each with its reason in a run
+record, while the bench of release 1.0 stayed locked:
+
+- ``psr_range_table``: the range read-back's entry select is a one-hot AND-OR
+  instead of a chain of ``if`` statements, and the one-hot select is
+  registered in the first cycle of a range read
+  (``runs/psr_lane_readback.rst``).
+- ``psr_reset_control`` and ``psr_top``: a copy of the core logic reset
+  register for each lane and each translate stage
+  (``runs/psr_top_reset_copies.rst``).
+
+The function sign-off with mutants ran on each change before any rebuild
+started from it::
+
+   signoff run signoff/psr_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out <folder>
+   signoff run signoff/psr_top.toml --only lock,design,bench,coverage,mutants -j 3 --out <folder>
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Level
+     - Result
+     - New survivors
+   * - One-hot AND-OR
+     - lane
+     - PASS, mutants 217 s
+     - none
+   * - One-hot AND-OR and reset copies
+     - top
+     - PASS, mutants 937 s
+     - none (survivors 4 and 96 as before)
+   * - Registered select (final)
+     - lane
+     - PASS, mutants 208 s
+     - 28
+   * - Registered select and reset copies (final)
+     - top
+     - PASS, mutants 741 s
+     - 25 and 28 (besides 4 and 96)
+
+The survivors on the final RTL are all in the new AND-OR of the read-back::
+
+   lane 28: rtl/lane/psr_range_table.sv:194: bit 18 of '{20{read_select[i]}} & entry_base[i]' stuck at 0 in 'read_base | ({20{read_select[i]}} & entry_base[i])', in the logic of u_config.range_read_data (Yosys's $or, pin B, bit 18 of 20)
+   top 25: rtl/lane/psr_range_table.sv:193: 'read_select[i] & entry_valid[i]' stuck at 0 in 'read_valid | (read_select[i] & entry_valid[i])', in the logic of u_lane0.u_config.range_read_data
+   top 28: rtl/lane/psr_range_table.sv:197: u_lane3.u_range_table.read_select[17] inverted in '{10{read_select[i]}} & entry_offset[i]', in the logic of u_lane3.u_config.range_read_data (Yosys's $and, pin A, bit 6 of 10)
+
+Each of them changes a value that the host can read back, so no proof can
+make it unreachable. They survive because the bench's range words leave
+those bits at one value whenever they are read. Bit 18 of a base is set only
+in entry 8 (base ``0xFFFF0``), and entry 17's offset has bit 6 clear (424).
+By our reading the same gaps stood behind the priority chain of release 1.0,
+where the sampler drew its mutation sites elsewhere. The bench is locked for
+this release, so they stand as open items in ``tb/pending`` and the README,
+for the next bench release, and the design was not changed for them.
+
+Mutant 96 proved
+~~~~~~~~~~~~~~~~
+
+``tests/entry_live.sby`` proves that mutant 96 cannot be told apart from the
+design. Two copies of a lane with its translate stage start from one common
+state, any state, and get the same free inputs. The second copy has
+``entry_live``'s reset mux tied off, made on the netlist by the script, so
+the RTL is not touched. In the top a lane's member ports feed only its
+translate stage, so the check compares the translate stage's outputs, the
+lane's configuration and scan outputs, and the member ports while
+``member_valid`` is high. The range table and the SRAMs are cut points that
+both copies share, which holds while both drive the same pins, and that is
+asserted as well. The clock gates become clock enables, so the model has one
+clock. Every lane reset is assumed low for at least two clock edges, which
+the specified reset length gives.
+
+``abc pdr`` did not close it in 15 to 20 minutes. k-induction with
+``smtbmc yices`` and helper assertions that tie the two copies' registers
+together closes at depth 1::
+
+   summary: engine_0 (smtbmc yices) returned pass for basecase
+   summary: engine_0 (smtbmc yices) returned pass for induction
+   summary: successful proof by k-induction.
+   DONE (PASS, rc=0)
+
+``tests/entry_live_fault.sh`` lets the reset last one edge, and the proof
+fails at step 2, with the mutant's corrected count stepping where the
+design's does not::
+
+   summary:   failed assertion entry_live_check.registers_agree at entry_live_check.sv:300.5-300.43 step 2
+   DONE (FAIL, rc=2)
+   caught: the copies part after a lane reset of one edge
+
+``make check-proofs`` runs this proof and ``tests/one_command.sby`` and is
+part of the own checks of ``make signoff``; both passed in 2 min 54 s. The
+one-command proof now ties the lanes' and translate stages' reset copies to
+the cut core logic reset, since they equal it from the first clock edge on.
+
+Not covered: the reset delay line has no reset of its own, so right after
+power-up it can give the lanes short resets before the one from
+``core_rst_n`` arrives, and the two copies may enter that first full reset in
+different states. The step from the translate stage's ports to the top's is
+argued from the top's wiring, not proved.
