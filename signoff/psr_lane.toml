@@ -23,12 +23,12 @@ sdc = ["constraints/psr_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/psr_lane.shift.sdc"]
 
-# Scan is stitched by the flow after global placement
+# Scan is stitched by the flow after global placement and ordered again along the clock tree
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches four chains by placement; the RTL ties scan_out low"
+reason = "the flow swaps every flop for its scan twin and stitches four chains by placement, then orders them along the built clock tree; the RTL ties scan_out low"
 
 # Flags that only the top sets
 [[allow]]

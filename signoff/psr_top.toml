@@ -34,12 +34,12 @@ lef = "build/psr_lane/views/base/psr_lane.lef"
 gds = "build/psr_lane/results/asap7/psr_lane/base/6_final.gds"
 lib = { slow = "build/psr_lane/views/base/psr_lane_slow.lib", typical = "build/psr_lane/views/base/psr_lane_typical.lib", fast = "build/psr_lane/views/base/psr_lane_fast.lib" }
 
-# Scan is stitched by the flow after global placement
+# Scan is stitched by the flow after global placement and ordered again along the clock tree
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches the top's three chains by placement, and joins the lanes' chains to the ports; the RTL ties the top's own scan outputs low"
+reason = "the flow swaps every flop for its scan twin and stitches the top's three chains by placement, orders them along the built clock tree, and joins the lanes' chains to the ports; the RTL ties the top's own scan outputs low"
 
 # Electrical environment of the ports that the specification leaves to us
 [[timing.port]]

@@ -54,12 +54,12 @@ figure = "eco_added_moved_pct"
 value = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 2
 
-# Scan is stitched by the flow after global placement
+# Scan is stitched by the flow after global placement and ordered again along the clock tree
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches the top's three chains by placement, and joins the lanes' chains to the ports; the RTL ties the top's own scan outputs low"
+reason = "the flow swaps every flop for its scan twin and stitches the top's three chains by placement, orders them along the built clock tree, and joins the lanes' chains to the ports; the RTL ties the top's own scan outputs low"
 
 # Electrical environment of the ports that the specification leaves to us
 [[timing.port]]
