@@ -111,7 +111,8 @@ backend_lib = flow/lib/clock_% flow/lib/write_%
 # eco_round LEVEL, VARIANT, EDITS, SETTINGS: an ECO round on the variant's
 # 5_route.odb, which writes 6_1_fill.odb and its SDC unless SETTINGS name
 # another ECO_OUTPUT
-eco_scripts = flow/eco/eco_round.tcl flow/eco/eco_procs.tcl flow/eco/eco_check.tcl flow/eco/eco_retry.tcl
+eco_scripts = flow/eco/eco_round.tcl flow/eco/eco_procs.tcl flow/eco/eco_check.tcl flow/eco/eco_retry.tcl \
+  flow/eco/eco_vt_swaps.tcl
 eco_round = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(2) \
@@ -209,6 +210,7 @@ psr_lane_floorplan_inputs = flow/psr_lane/floorplan.mk $(sort $(wildcard flow/ps
 psr_lane_place_inputs = flow/psr_lane/place.mk $(sort $(wildcard flow/psr_lane/place_*.tcl))
 psr_lane_cts_inputs = flow/psr_lane/cts.mk $(sort $(wildcard flow/psr_lane/cts_*.tcl))
 psr_lane_route_inputs = flow/psr_lane/route.mk $(sort $(wildcard flow/psr_lane/route_*.tcl))
+psr_lane_eco_edits = flow/psr_lane/eco_setup.tcl
 $(eval $(call level,psr_lane))
 $(eval $(call backend,psr_lane))
 

@@ -169,6 +169,34 @@ proc eco_place_changed { names } {
   check_placement -verbose
 }
 
+# Masters that differ only below the metal, such as a Vt swap
+# A cell swapped for such a master keeps its wires: its outline, pins and
+# obstructions on the metal and cut layers are the same shapes.
+proc eco_master_shapes { master } {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer != "NULL" && [$layer getType] ni {ROUTING CUT} } {
+      continue
+    }
+    lappend shapes obstruction [expr { $layer == "NULL" ? "via" : [$layer getName] }] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  return $shapes
+}
+
+proc eco_same_footprint { old new } {
+  set db [ord::get_db]
+  return [expr { [eco_master_shapes [$db findMaster $old]] eq [eco_master_shapes [$db findMaster $new]] }]
+}
+
 # Nets whose terminals, wires, cells or pins changed
 # A repair that tries a buffer and takes it back leaves the net without its
 # wire, so such a net is routed again too.
@@ -187,8 +215,14 @@ proc eco_touched_nets { start changes } {
       dict set touched $name $net
     }
   }
+  set cells_before [dict get $start cells]
   foreach name [dict get $changes placed] {
-    foreach iterm [[$block findInst $name] getITerms] {
+    set inst [$block findInst $name]
+    if { $name ni [dict get $changes added] && $name ni [dict get $changes moved]
+      && [eco_same_footprint [lindex [dict get $cells_before $name] 0] [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && ![$net isSpecial] } {
         dict set touched [$net getName] $net
