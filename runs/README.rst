@@ -271,3 +271,43 @@ page.
      - 0
      - 3,960 (lane), 1,502 (A) and 1,527 (B) (top)
      - *Release 1.0* in *Whole sign-off from an empty build*
+   * - Release 1.1: top scan order along the tree, clock tree stage on release 1.0's placement, commit 14d3b33
+     - top
+     - clock tree
+     - -0.1 (scan_out[16], functional mode)
+     - -0.1
+     - +11.9 (FF)
+     - –
+     - –
+     - 1,373
+     - ``psr_top_scan_order.rst``
+   * - Release 1.1: lane with the one-hot AND-OR read-back, stopped at global route, commit ff3f03f
+     - lane
+     - global route
+     - +15.1 (read-back +17.9)
+     - 0
+     - –
+     - 0
+     - –
+     - –
+     - ``psr_lane_readback.rst``
+   * - Release 1.1: lane with the registered read-back select, sign-off before the ECO round, commit 07315f8
+     - lane
+     - sign-off (FAIL, slack alone)
+     - -8.2 (``u_range_table.hit[45]``)
+     - -8.2
+     - +8.4 (FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 3,671
+     - ``psr_lane_readback.rst``
+   * - Release 1.1: lane ECO round of Vt swaps on the routed lane, in a scratch work folder, commit b7cdd3c
+     - lane
+     - ECO round
+     - +16.5
+     - 0
+     - +6.8 (FF, the round's extraction)
+     - –
+     - 0 nets rerouted
+     - 3,671
+     - ``psr_lane_readback.rst``

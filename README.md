@@ -18,24 +18,23 @@ that holds the neighbor SRAMs, the translate stages and the configuration
 unit. The routed revision B top, with pipes 2 and 3 leaving on the east
 edge, is `runs/psr_top_revb_routed.png`.
 
-**Status: release 1.0, signed off at both levels of both revisions.** One
-`make signoff NUM_CORES=8 SIGNOFF_OPTIONS=--record` on a clean checkout of
-commit ed56912, with an empty `build/`, built revision A and revision B of
-both levels from the committed files and gave SIGNOFF PASS psr_lane,
-SIGNOFF PASS psr_top, SIGNOFF PASS psr_lane_revb and SIGNOFF PASS
-psr_top_revb, and every own check passed on both revisions
-(`runs/make_signoff.rst`, *Release 1.0*). The machine stopped that command
-once, in the lane's detailed routing; the same command in the same checkout
-went on from the stages that its content stamps held (synthesis to the
-clock tree) and ran to the end. Revision A's top closes its flat hold at the
-lanes' pins by an ECO round on its routed database (`runs/psr_top_eco.rst`).
-Revision B is an ECO on the routed revision A databases of both levels
-(`runs/psr_top_revb.rst`): pipes 2 and 3's results leave on the east edge,
-the ports meet the 472 ps budgets, and the top's round adds or moves 1.66%
-of its instances with no clock cell touched. Release 1.0 is the commit
-that holds this README; the commits after ed56912 change only the README,
-the records under `runs/` and `runs/signoff.csv`, so its build equals the
-one signed off.
+**Status: release 1.0 is signed off at both levels of both revisions
+(tag v1.0); release 1.1 is being built and is not signed off yet.** Release
+1.0 was signed off by one `make signoff NUM_CORES=8
+SIGNOFF_OPTIONS=--record` on a clean checkout of commit ed56912, with an
+empty `build/` (`runs/make_signoff.rst`, *Release 1.0*): SIGNOFF PASS
+psr_lane, psr_top, psr_lane_revb and psr_top_revb, and every own check
+passed on both revisions. Tag v1.0 marks the commit that held that README.
+
+Release 1.1 recovers area and power without touching function, ports or
+outline: the scan chains are ordered along the built clock tree at both
+levels, the lane's configuration read-back registers its one-hot entry
+select in the first cycle of a range read, each lane and translate stage
+takes its own copy of the core logic reset register, and a Vt-swap ECO
+round on the lane's routed database closes its last setup path. The
+figures below are those of release 1.0 unless a row names release 1.1; the
+section *Release 1.0 against 1.1* gives what the working build of release
+1.1 has reached so far.
 
 ## Targets and measured results
 
@@ -56,7 +55,7 @@ run, one `make signoff` on a clean checkout at commit ed56912
 | About 110,000 placed cells, 24,000 per lane, 14,000 top | lane 26,282, top 10,444, 115,572 (+5.1%) in all | lane 26,282, top 10,603, 115,731 (+5.2%) in all | sign-off `size` and `placement` |
 | 52 SRAM macros | 12 per lane, 4 in the top | the same, each in its revision A place | sign-off `macros` and `frozen` |
 | Clock insertion at most 595 ps, skew at most 100 ps | flat across 18,714 core_clk flops: insertion and skew 557.4 and 54.8 ps at SS, 423.4 and 40.9 ps at TT, 347.4 and 34.1 ps at FF | the same, 557.4 and 54.8 ps at SS (no clock cell touched) | `scripts/check_flat_timing.sh` |
-| SLVT at most 32% of cells | lane 8.3%, top 4.5%, resolver 8.0% | lane 8.3%, top 4.5%, resolver 8.0% | `scripts/check_vt_share.tcl` (revision B by hand, outside `make signoff`) |
+| SLVT at most 32% of cells | lane 8.3%, top 4.5%, resolver 8.0% | lane 8.3%, top 4.5%, resolver 8.0% | `scripts/check_vt_share.tcl` (release 1.0: revision B by hand; it is in `make signoff` from release 1.1) |
 | Top strip about 6:1, lanes about 2:1, 52% start | top 943.8 x 155.0 um core, 6.09:1; lane 221.1 x 99.4 um, 2.23:1 | outlines unchanged | `scripts/check_floorplan.tcl` |
 | Die area at most 23,400 um² (lane), 151,100 um² (top) | lane 23,369 um², top 151,037 um² | unchanged | sign-off `goals` |
 | Channels between partitions at most 12 um | 10.04 um | unchanged | `scripts/check_floorplan.tcl` |
@@ -71,6 +70,32 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
 commit 4ce20dc, in 17 min 40 s with an empty HOME, on a quiet machine.
+
+## Release 1.0 against 1.1
+
+Release 1.1's figures so far come from its working build at commit b7cdd3c
+and the runs named in the last column; the release run of 1.1 has not been
+made. The lane's sign-off ran on the routed lane before its ECO round.
+
+| Figure | Release 1.0 | Release 1.1 so far | Run |
+|---|---|---|---|
+| Lane placed cells | 26,282 | 22,042 | lane sign-off `size` |
+| Lane hold buffers, routed | 3,888 | 585 (target at most 1,000) | count of the repair's hold buffers in `6_final.odb` |
+| Lane cell area | 3,960.3 um² | 3,670.8 um² | lane sign-off |
+| Lane signal wire | 241,470 um | 278,244 um | lane sign-off |
+| Lane setup at SS | +11.0 ps | -8.2 ps routed, +16.5 ps after the ECO round (2 Vt swaps, no wire changed) | lane sign-off; `runs/psr_lane_readback.rst` |
+| Lane hold at SS / FF | +33.5 / +10.4 ps | +26.0 / +8.4 ps | lane sign-off |
+| Lane configuration read-back at SS, routed | +11.0 ps | +43.4 ps | `runs/psr_lane_readback.rst` |
+| Lane power at the workload (TT) | 78.48 mW | 78.70 mW | lane sign-off `power` |
+| Lane clock skew, clock slew | 30.1 ps, 24.9 ps | 43.4 ps, 45.3 ps | lane sign-off `clocks` |
+| Lane detailed route (8 threads) | 1 h 41 min | 3 h 01 min | `make psr_lane-views` |
+| Top hold buffers after the tree, on release 1.0's placement | 1,502 (800 on scan paths) | 770 (75 on scan paths) | `runs/psr_top_scan_order.rst` |
+| Worst core logic reset path at placement, SS | +109.8 ps | +182.2 ps | `runs/psr_top_reset_copies.rst` |
+
+The lane lost its hold buffers but gained 15% of signal wire, so its power
+at the workload did not fall. Chain neighbors now sit on one leaf but are
+spread further apart (QN to SI hops of 22,195 um in all against 12,819 um in
+the restitched trial), and the detailed route took twice as long.
 
 ## Test command
 
@@ -100,7 +125,7 @@ off.
 | `make psr_lane-place` | the lane through synthesis, floorplan and placement (`build/psr_lane/...`) |
 | `make psr_lane-cts` | the lane's clock tree and repair |
 | `make psr_top-place` | the top through placement, on views of the placed lane |
-| `make checks` | the project's own checks (scan shift, four-state, Vt share, flat timing) |
+| `make checks` | the project's own checks (scan shift, four-state, Vt share, flat timing, IR sum, floorplan and chains, formal proofs) |
 | `make check-faults` | each own check on a planted fault |
 | `make psr_top-eco` | the ECO round on the routed top (`flow/eco/eco_round.tcl`); `make psr_top-eco-null` runs it with no edit |
 | `make psr_lane-revb psr_top-revb` | revision B of each level, by its ECO on revision A's routed database |
@@ -133,46 +158,51 @@ commit and under `runs/`.
 
 ## Status
 
-Release 1.0. Signed off, by the release run of `runs/make_signoff.rst`:
+Release 1.0 is signed off, by the release run of `runs/make_signoff.rst`:
 revision A and revision B of the lane and the top (SIGNOFF PASS psr_lane,
 psr_top, psr_lane_revb, psr_top_revb), with every own check passing on
-both revisions: flat timing in both modes at SS, TT and FF, scan shift
-through all 19 chains, four-state, Vt share, IR sum, the floorplans and the
-ECO limits. `signoff/pending` is empty. Before it: the specification, the
-reference model and the self-checking bench (ten runs, all passing, 100% of
-lines, 99.4% of branches, mutants 29 of 30 and 19 of 20 in control logic at
-the top, 100% at the lane), the RTL freeze, the ECO round on routed
-databases and the hand-off views of both revisions (`make handoff`).
+both revisions. Tag v1.0 stays on it.
 
-Open, none of them a sign-off miss:
-- The lane's hold buffers: 2,621 of 2,624 scan hold misses on the lane's
-  tree come from skew between chain neighbours on different leaves, and a
-  restitch along the tree cut the hold buffers from 3,718 to 709 at the
-  clock tree stage with setup, hold and power unchanged
-  (`runs/psr_lane_restitch.rst`). Routed and signed off as a trial, it kept
-  the saving (789 hold buffers, 23,190 cells) but missed setup by 24.5 ps at
-  SS on the configuration read-back register, where the router built two
-  address decode nets with far more wire resistance than on the base. It is
-  not in the flow until that path closes.
-- Two mutants survive at the top's function sign-off (`runs/rtl_freeze.rst`).
-  `!pending` stuck at 1 in the lane's accept is proved unreachable from the
-  top's ports for every lane (`tests/one_command.sby`); the lane's
-  `entry_live` reset stuck off is argued unreachable under resets of the
-  specified minimum length, with no formal check.
+Release 1.1 is in progress at the head of main. Done and committed:
+- Scan chains ordered along the built clock tree at both levels
+  (`flow/lib/clock_scan_order.tcl`); at the top each chain ends on its flop
+  nearest `scan_out`, with a buffer of its own. The placement-stage stitch
+  stays, so CI's chain check is unchanged, and the floorplan check in
+  `make signoff` follows every chain on the final databases, now with its
+  lengths (chains of one clock within one flop) and a planted chain that
+  crosses domains.
+- The lane's read-back registers its one-hot entry select
+  (`runs/psr_lane_readback.rst`), and a Vt-swap ECO round closes the lane's
+  range compare on its routed database.
+- A copy of the core logic reset register for each lane and translate stage
+  (`runs/psr_top_reset_copies.rst`).
+- The `entry_live` mutant is proved unreachable under lane resets of two
+  edges or more (`tests/entry_live.sby`), and `make check-proofs` runs both
+  proofs among the own checks (`runs/rtl_freeze.rst`, *Release 1.1*).
+- Revision B's constraints read revision A's and change only its budgets,
+  and the Vt share check runs on revision B in `make signoff`.
+
+Open:
+- The release 1.1 top has not been built on the final lane views, revision
+  B has not been run on the new databases, and no sign-off of release 1.1
+  has passed. The lane's sign-off before its ECO round failed only `slack`
+  (-8.2 ps at SS, one endpoint), with the other 27 checks passing; the
+  round closes that path in a trial on the same database (+16.5 ps).
+- The lane's detailed route now takes 3 h 01 min with 8 threads, against
+  1 h 41 min for release 1.0, so the release run of 1.1 will need about
+  7 h on this machine.
+- Lane power at the workload did not fall (78.70 against 78.48 mW), since
+  the scan order along the tree spreads chain neighbors further apart.
+- Mutants 28 of the lane's and 25 and 28 of the top's function sign-off
+  survive in the range read-back's AND-OR; the locked bench never reads
+  those bits at the other value (`tb/pending`, `runs/rtl_freeze.rst`).
+- `!pending` stuck at 1 in the lane's accept survives too and is proved
+  unreachable from the top's ports (`tests/one_command.sby`). The
+  `entry_live` proof leaves out the first cycles after power-up, before the
+  reset from `core_rst_n` reaches the lanes.
 - The sign-off's port budget check holds revision B's functional ports to
   at least revision A's 377 ps, since the locked limits bind first; the
   472 ps stand in revision B's constraints, which every timing check reads.
-- The core logic reset is driven by one register at the west end of the
-  band, 700 um from the far lane (`runs/psr_top_place.rst`). Per-lane copies
-  would shorten it, but synthesis merges equal registers into one (a
-  four-copy trial in Yosys kept one flop), so the RTL is unchanged and the
-  flow's repair carries the path; the top's placed slack swung between +76
-  and -46.8 ps over runs on it before a setup repair after detailed
-  placement was added.
-- `RANGE_ENTRIES` is at its largest accepted value, 48. The routed lane has
-  26,282 cells against the 24,000 estimate and the top 10,444 (revision B
-  10,603) against 14,000: 115,572 in all for revision A (+5.1% against
-  110,000) and 115,731 for revision B (+5.2%).
-- The Vt share check is not part of revision B's own checks in
-  `make signoff`; run by hand on the release run's revision B databases it
-  passes (`runs/make_signoff.rst`, *Release 1.0*).
+- `RANGE_ENTRIES` is at its largest accepted value, 48. Release 1.0 had
+  115,572 cells in all against about 110,000; release 1.1's lane has 22,042
+  against 24,000, and its top's count is not known yet.
