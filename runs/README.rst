@@ -291,7 +291,7 @@ page.
      - –
      - –
      - ``psr_lane_readback.rst``
-   * - Release 1.1: lane with the registered read-back select, sign-off before the ECO round, commit 07315f8
+   * - Release 1.1: lane with the registered read-back select, sign-off before the ECO round, lane stages of commit 32b7eaa
      - lane
      - sign-off (FAIL, slack alone)
      - -8.2 (``u_range_table.hit[45]``)

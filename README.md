@@ -73,9 +73,11 @@ commit 4ce20dc, in 17 min 40 s with an empty HOME, on a quiet machine.
 
 ## Release 1.0 against 1.1
 
-Release 1.1's figures so far come from its working build at commit b7cdd3c
-and the runs named in the last column; the release run of 1.1 has not been
-made. The lane's sign-off ran on the routed lane before its ECO round.
+Release 1.1's figures so far come from its working build, whose lane stages
+are those of commit 32b7eaa, with the lane's ECO round of commit b7cdd3c
+tried on its routed database, and from the runs named in the last column.
+The release run of 1.1 has not been made. The lane's sign-off ran on the
+routed lane before its ECO round.
 
 | Figure | Release 1.0 | Release 1.1 so far | Run |
 |---|---|---|---|
