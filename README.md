@@ -94,6 +94,9 @@ routed lane before its ECO round.
 | Top hold buffers after the tree, on release 1.0's placement | 1,502 (800 on scan paths) | 770 (75 on scan paths) | `runs/psr_top_scan_order.rst` |
 | Worst core logic reset path at placement, SS | +109.8 ps | +182.2 ps | `runs/psr_top_reset_copies.rst` |
 
+The routed release 1.1 lane, after its ECO round, is
+`runs/psr_lane_11_routed.png`.
+
 The lane lost its hold buffers but gained 15% of signal wire, so its power
 at the workload did not fall. Chain neighbors now sit on one leaf but are
 spread further apart (QN to SI hops of 22,195 um in all against 12,819 um in
