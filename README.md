@@ -92,6 +92,8 @@ routed lane before its ECO round.
 | Lane clock skew, clock slew | 30.1 ps, 24.9 ps | 43.4 ps, 45.3 ps | lane sign-off `clocks` |
 | Lane detailed route (8 threads) | 1 h 41 min | 3 h 01 min | `make psr_lane-views` |
 | Top hold buffers after the tree, on release 1.0's placement | 1,502 (800 on scan paths) | 770 (75 on scan paths) | `runs/psr_top_scan_order.rst` |
+| Top after the tree, new top RTL on the lane's views before its ECO round: cells, hold buffers | 9,830, 1,502 | 8,864, 485 | top stage report `4_cts_stage.rpt` of the working build |
+| Top after the tree: setup at SS, hold at SS / FF | +32.8 ps, +34.3 / +11.9 ps | +56.5 ps, +36.8 / +14.0 ps | as above |
 | Worst core logic reset path at placement, SS | +109.8 ps | +182.2 ps | `runs/psr_top_reset_copies.rst` |
 
 The routed release 1.1 lane, after its ECO round, is
