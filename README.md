@@ -94,7 +94,7 @@ routed lane before its ECO round.
 | Top hold buffers after the tree, on release 1.0's placement | 1,502 (800 on scan paths) | 770 (75 on scan paths) | `runs/psr_top_scan_order.rst` |
 | Top after the tree, new top RTL on the lane's views before its ECO round: cells, hold buffers | 9,830, 1,502 | 8,864, 485 | top stage report `4_cts_stage.rpt` of the working build |
 | Top after the tree: setup at SS, hold at SS / FF | +32.8 ps, +34.3 / +11.9 ps | +56.5 ps, +36.8 / +14.0 ps | as above |
-| Top routed, after its hold round at the lane pins: setup at SS, hold at SS / FF (top alone) | +38.9 ps, +28.4 / +3.5 ps | +97.8 ps, +26.0 / +6.8 ps (on the lane's views before its round) | the round's own report in the working build |
+| Top routed, after its hold round at the lane pins: setup at SS, hold at SS / FF (top alone) | +38.9 ps, +28.4 / +3.5 ps (sign-off) | +97.8 ps, +26.0 / +6.8 ps (on the lane's views before its round) | release 1.0 sign-off; the round's own report in the working build |
 | Worst core logic reset path at placement, SS | +109.8 ps | +182.2 ps | `runs/psr_top_reset_copies.rst` |
 
 The routed release 1.1 lane, after its ECO round, is
