@@ -311,3 +311,13 @@ page.
      - 0 nets rerouted
      - 3,671
      - ``psr_lane_readback.rst``
+   * - Release 1.1: why the lane routes slowly, probes on the routed lanes of release 1.0, the restitched trial and release 1.1 (lane stages of commit 32b7eaa)
+     - lane
+     - routed (read only)
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - ``psr_lane_route_time.rst``

@@ -1,0 +1,155 @@
+Why the release 1.1 lane routes slowly
+====================================
+
+The routed lane of release 1.1 (working build, lane stages of commit
+32b7eaa) has 15% more signal wire than release 1.0's and its detailed route
+took 3 h 01 min with 8 threads, against 1 h 41 min. This record compares the
+two routed databases and the restitched trial of
+``runs/psr_lane_restitch.rst`` (release 1.0's placement, chains ordered
+along the tree) to find where the wire went. Nothing in the flow or RTL was
+changed by it.
+
+The probes
+----------
+
+``scripts/probes/wire_by_group.py`` sums each net's routed wire from the
+database and groups it: nets that drive a scan input (SI), clock nets, and
+the rest by their first two name levels. ``scripts/probes/entry_spread.py``
+takes the box around the 75 registers of each range entry
+(``u_range_table.g_entry[i]``) and reports the mean half-perimeter. Both
+were run on the three databases with OpenROAD at 1 thread.
+
+Where the wire went
+-------------------
+
+Routed wire by group, trial (release 1.0 placement) against release 1.1,
+largest changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Trial nets, um
+     - Release 1.1 nets, um
+     - Change, um
+   * - nets that drive a scan input
+     - 4,339, 25,229
+     - 4,387, 43,144
+     - +17,915
+   * - clock nets
+     - 632, 13,716
+     - 749, 23,571
+     - +9,855
+   * - other unnamed nets (``_N_``)
+     - 14,352, 40,219
+     - 13,440, 45,153
+     - +4,934
+   * - placement and repair buffers' nets (``netN``)
+     - 2,610, 87,782
+     - 2,298, 90,748
+     - +2,966
+   * - SID table banks
+     - 604, 32,130
+     - 604, 33,418
+     - +1,288
+   * - member table banks
+     - 300, 31,876
+     - 300, 28,689
+     - -3,187
+   * - all nets
+     - 244,048
+     - 278,547
+     - +34,499
+
+Scan and clock nets make 27,800 um of the 34,500 um. Both follow the range
+entries' registers: each entry's 75 flops sit behind one clock gate, on one
+leaf, and its chain segment runs through them in a tour.
+
+The entries came apart at global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Half-perimeter of an entry's flops, mean (min to max)
+   * - release 1.0 placement (``3_place.odb`` of the trial), and release
+       1.0 routed
+     - 77.9 um (64.0 to 98.9)
+   * - release 1.1 after global placement (``3_3_place_gp.odb``)
+     - 113.6 um (93.4 to 140.6)
+   * - release 1.1 placed and routed
+     - 113.8 um (93.5 to 140.3)
+
+The clock tree stage's log agrees: the entries' gated trees have an average
+sink wire of 22.7 to 34.8 um in release 1.0 and 35.0 to 57.4 um in release
+1.1 (``CTS-0101`` in ``4_1_cts.log``).
+
+The cause
+---------
+
+Of all the inputs of the lane's stages up to placement (RTL, constraints,
+configuration and hook scripts), only ``rtl/lane/psr_range_table.sv``
+differs between release 1.0 and this build (``git diff --stat v1.0 HEAD``
+over those files): the read-back of ``runs/psr_lane_readback.rst``. Release 1.0 read an entry
+through a loop of ``if`` statements, which synthesis turned into a priority
+chain in entry order. Release 1.1 reads it through a one-hot AND-OR: for
+each of the 53 read bits, every entry's bit feeds one OR tree whose root
+sits by the response register. Our reading is that the placer pulls each
+entry's flops toward 53 separate trees, so the entries spread, and a tour
+through flops spread over about twice the area is about 1.4 times as long,
+which is what the scan nets show. The spread and its one source
+are measured; how the placer came to it is our reading, not tested.
+
+Detailed route, iteration by iteration
+--------------------------------------
+
+From ``5_2_route.log`` (violations after the iteration; CPU and wall time
+of the iteration). The two runs had other runs beside them, so wall times
+compare loosely; CPU time compares better.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Release 1.0: violations, CPU, wall
+     - Release 1.1: violations, CPU, wall
+   * - 0
+     - 9,610, 2 h 38, 20 min
+     - 11,571, 3 h 33, 27 min
+   * - 1
+     - 1,501, 3 h 46, 29 min
+     - 2,151, 5 h 56, 45 min
+   * - 2
+     - 1,064, 3 h 12, 25 min
+     - 1,796, 4 h 56, 39 min
+   * - 3
+     - 41, 2 h 06, 16 min
+     - 96, 3 h 25, 26 min
+   * - 4
+     - 6, 6 min, 4 min
+     - 3, 28 min, 26 min (one thread)
+   * - 5 and 6
+     - 2, under 1 min each
+     - 3, under 1 min
+   * - last
+     - 0, 35 min, 5 min
+     - 0, 2 h 14, 17 min
+   * - whole route
+     - 12 h 24 CPU, 1 h 41 wall
+     - 20 h 31 CPU, 3 h 01 wall
+
+What it means for release 1.1
+-----------------------------
+
+The lane's power at the workload did not fall (78.70 mW against 78.48 mW):
+the hold buffers that the scan order saved were paid for in clock and scan
+wire. A whole ``make signoff`` from an empty build needs the lane's route
+first, and at this route time it takes more than a working session.
+
+The fix belongs in the read-back's structure, not in the router: a
+read-back that keeps each entry's fields near its neighbours, as the chain
+did, while keeping the margin that the one-hot select gave. It changes the
+lane's RTL and every lane stage, so it was not tried here; it needs the
+function sign-off with mutants first, then a lane build judged at global
+placement by ``scripts/probes/entry_spread.py`` (release 1.0: 77.9 um) and
+at global route by the read-back path's slack.
