@@ -6,7 +6,7 @@ The routed lane of release 1.1 (working build, lane stages of commit
 took 3 h 01 min with 8 threads, against 1 h 41 min. This record compares the
 two routed databases and the restitched trial of
 ``runs/psr_lane_restitch.rst`` (release 1.0's placement, chains ordered
-along the tree) to find where the wire went. Nothing in the flow or RTL was
+along the tree) to find where the wire went. Nothing in the committed flow or RTL was
 changed by it.
 
 The probes
@@ -146,10 +146,63 @@ the hold buffers that the scan order saved were paid for in clock and scan
 wire. A whole ``make signoff`` from an empty build needs the lane's route
 first, and at this route time it takes more than a working session.
 
-The fix belongs in the read-back's structure, not in the router: a
-read-back that keeps each entry's fields near its neighbours, as the chain
-did, while keeping the margin that the one-hot select gave. It changes the
-lane's RTL and every lane stage, so it was not tried here; it needs the
-function sign-off with mutants first, then a lane build judged at global
-placement by ``scripts/probes/entry_spread.py`` (release 1.0: 77.9 um) and
-at global route by the read-back path's slack.
+A trial: the chain back, with the registered select
+-------------------------------------------------
+
+To test the reading above, a scratch copy of the lane took release 1.1's RTL
+with only the read-back loop changed back to a chain of ``if`` statements,
+now on the registered one-hot select, and ran
+synthesis to the clock tree with the committed flow (4 threads), then the
+flow's global route alone. The read-back paths were read at placement
+(ideal clocks, placement parasitics) and at global route (the database
+routed globally again in the probe's session, propagated clocks), at SS.
+The trial's loop, in place of the AND-OR's::
+
+   for (int i = 0; i < RANGE_ENTRIES; i++) begin
+     if (read_select[i]) begin
+       read_valid = entry_valid[i];
+       read_base = entry_base[i];
+       read_limit = entry_limit[i];
+       read_algorithm = entry_algorithm[i];
+       read_offset = entry_offset[i];
+     end
+   end
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (AND-OR)
+     - Trial (chain on the registered select)
+   * - cells after synthesis
+     - 20,044
+     - 22,969
+   * - entry half-perimeter after global placement
+     - 113.6 um
+     - 84.9 um
+   * - read-back worst at placement / global route
+     - +106.0 / +45.9 ps
+     - +107.7 / +45.5 ps
+   * - lane worst at global route
+     - +10.9 ps (``u_range_table.hit[45]``)
+     - +14.8 ps (``u_config.busy_count[2]``)
+   * - after the clock tree: cells, cell area, hold buffers
+     - 22,021, 3,669 um², 566
+     - 24,841, 3,894 um², 799
+   * - global route wire
+     - 326,078 um
+     - 297,817 um
+
+The chain brings the entries most of the way back together (84.9 um against
+77.9 um in release 1.0) and takes 8.7% off the global route's wire, with the
+read-back's margin unchanged. It costs 2,925 cells at synthesis (the
+priority multiplexers of 53 bits over 48 entries), 225 um² and 233 more hold
+buffers after the clock tree. The trial was not routed in detail, so its
+route time and power are not known.
+
+Release 1.1 keeps the AND-OR: it is the release that recovers area, and the
+trial gives back 6% of the lane's cell area to save wire whose worth in power
+has not been measured. A read-back that keeps both the AND-OR's size and the
+chain's locality, and the detailed route and power of such a lane, remain
+open. Any of them changes the lane's RTL and every lane stage, and needs the
+function sign-off with mutants before a build starts from it.
