@@ -79,10 +79,10 @@ revb_top_database = $(BUILD)/psr_top/results/asap7/psr_top/revb/6_final.odb
 
 .PHONY: checks-revb check-scan-psr_lane_revb check-scan-psr_top_revb check-vt-share-revb check-flat-timing-revb \
   check-ir-sum-revb check-floorplan-psr_lane_revb check-floorplan-psr_top_revb check-eco-limits-psr_lane \
-  check-eco-limits-psr_top check-faults-revb
+  check-eco-limits-psr_top check-revb-unchanged-psr_lane check-faults-revb
 checks-revb: check-scan-psr_lane_revb check-scan-psr_top_revb check-vt-share-revb check-flat-timing-revb \
   check-ir-sum-revb check-floorplan-psr_lane_revb check-floorplan-psr_top_revb check-eco-limits-psr_lane \
-  check-eco-limits-psr_top
+  check-eco-limits-psr_top check-revb-unchanged-psr_lane
 
 check-scan-psr_lane_revb: $(revb_lane_database)
 	scripts/scan_shift/run.sh psr_lane $< $(CHECKS)/scan_shift/psr_lane_revb
@@ -116,11 +116,18 @@ check-eco-limits-psr_lane: $(revb_lane_start) $(revb_lane_database)
 check-eco-limits-psr_top: $(revb_top_start) $(revb_top_database)
 	START=$< FINAL=$(word 2,$^) openroad -exit -no_init -threads 1 scripts/check_eco_limits.tcl
 
+# The lane's revision B round changes nothing, so its database equals revision
+# A's and the sign-off's frozen check cannot judge it (a tool row in
+# tb/pending); this comparison stands in for it.
+check-revb-unchanged-psr_lane: $(revb_lane_start) $(revb_lane_database)
+	scripts/check_revb_unchanged.sh $< $(word 2,$^)
+
 # The revision B checks, each seen to fail on a bad input
 # Both plant their faults in scratch copies of the revision A databases.
 check-faults-revb: $(revb_lane_start) $(revb_top_start)
 	tests/eco_limits_fault.sh $(word 1,$^) $(CHECKS)/eco_limits_fault
 	tests/floorplan_revb_faults.sh $(word 2,$^) $(CHECKS)/floorplan_revb_faults
+	tests/revb_unchanged_fault.sh $(word 1,$^) $(CHECKS)/revb_unchanged_fault
 
 # Whole sign-off
 # Every level of both revisions is built to GDS and views from the committed
