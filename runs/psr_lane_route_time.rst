@@ -141,9 +141,43 @@ compare loosely; CPU time compares better.
 What it means for release 1.1
 -----------------------------
 
-The lane's power at the workload did not fall (78.70 mW against 78.48 mW):
-the hold buffers that the scan order saved were paid for in clock and scan
-wire. A whole ``make signoff`` from an empty build needs the lane's route
+The lane's power at the workload did not fall. The sign-off runs' power
+figures (TT, the bench's workload), release 1.0 against release 1.1's
+working build (``build/signoff/psr_lane/report.json`` of each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - power, all
+     - 78.48 mW
+     - 78.70 mW
+   * - of it SRAM macros
+     - 71.94 mW
+     - 71.93 mW
+   * - clock
+     - 1.536 mW
+     - 1.682 mW
+   * - sequential
+     - 1.286 mW
+     - 1.389 mW
+   * - combinational
+     - 3.725 mW
+     - 3.699 mW
+   * - leakage
+     - 1.610 mW
+     - 1.604 mW
+   * - clock slew, skew (sign-off ``clocks``)
+     - 24.9 ps, 30.1 ps
+     - 45.3 ps, 43.4 ps
+
+The 3,300 hold buffers that left sat mostly on scan paths, which switch only
+as often as the flop ahead of them, so they gave back little combinational
+power and almost no leakage. The spread entries cost more: longer gated
+clock nets with slower edges raised the clock and register power by
+0.25 mW. A whole ``make signoff`` from an empty build needs the lane's route
 first, and at this route time it takes more than a working session.
 
 A trial: the chain back, with the registered select
