@@ -35,7 +35,13 @@ report_clock_balance
 # Placement stitched chains 16 to 18 by location, and the repair below would
 # buffer most of their scan inputs against the skew between leaves, so they
 # are ordered by a walk of the finished tree, each chain in its own clock.
+# Each chain's scan_out branch first gets a buffer of its own at the chain's
+# end flop (separate_scan_outs), so that the walk moves the chain's end
+# without the functional loads that placement's repair hung on the port's
+# repeaters.
 source flow/lib/clock_scan_order.tcl
+source flow/psr_top/cts_scan_ends.tcl
+separate_scan_outs {16 17 18} BUFx2_ASAP7_75t_L
 scan_order_along_tree {core_clk {16 17} cfg_clk {18}}
 
 # The walk leaves a chain's end wherever the tree takes it, up to 460 um from
@@ -45,8 +51,8 @@ scan_order_along_tree {core_clk {16 17} cfg_clk {18}}
 # flop's output also runs to its functional loads, and the repair hung the
 # port's branch from their far end, so the port gets a buffer of its own at
 # the flop.
-source flow/psr_top/cts_scan_ends.tcl
 rotate_chain_ends {16 17 18} BUFx2_ASAP7_75t_L
+check_driven_inputs
 
 # Port budgets against the built tree
 # The port delays read so far count from an ideal clock. We drop them and read
