@@ -126,3 +126,50 @@ placement and lane views, not on the new top RTL with its reset copies. Its
 route, extraction, sign-off, flat timing and scan shift simulation were not
 run. Chains 17 and 18 start on synchronizer first stages, which the step
 allows at the head of a chain and not at its end.
+
+A defect of the step, found in the working build
+------------------------------------------------
+
+The first sign-off of the release 1.1 top (working build, top stages of
+commit ab9aaec) failed ``structure``::
+
+   FAIL  structure    5 of 6 items passed, 56 s
+           fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": wire3993.A
+
+Placement's repair had run the scan_out branch of chain 17 from its end flop
+``u_cfg_stage2.command_data[46]`` through three repeaters, and hung the
+flop's functional load ``_5773_`` (an inverter into ``stage_data[110]``) on
+the last of them. The walk cut that branch at its first repeater and joined
+it to the new chain end, and the turn of the chain ends then cut it again, so
+``_5773_`` kept three repeaters and no driver. The two runs were stopped
+there. In the variant above, on release 1.0's placement, the same move took
+the functional loads on the scan_out branches of chains 16 (``_8836_``,
+``_8711_``, ``_8710_``, ``_8682_``) and 17 (``_5866_``) to other flops, so the
+variant's netlist differed in function at those five loads; its figures are
+of cell counts and timing, which that does not change by much, but the
+variant was never equivalent to the RTL.
+
+Commit f522f19 gives each chain's scan_out branch a buffer of its own at the
+end flop before the walk (``separate_scan_outs`` in
+``flow/psr_top/cts_scan_ends.tcl``), so the repeaters stay with the flop's
+functional loads, stops the turn from cutting the old end's branch, and
+ends the hook's scan edits with ``check_driven_inputs``, which stops the
+stage on any signal input without a driver. That assertion was run on the
+defective clock tree database, where it stops on ``wire3993/A``, and on
+release 1.0's, where it passes. The stage again::
+
+   scan_ends: chain 16's scan_out branch leaves u_reset_control.logic_delay\[4\]$_DFF_P_ on a buffer of its own; the port's old net had 0 other loads
+   scan_ends: chain 17's scan_out branch leaves u_cfg_stage2.command_data\[46\]$_DFF_P_ on a buffer of its own; the port's old net had 1 other loads
+   scan_ends: chain 18's end flop u_in_fifo.g_word\[0\].word\[63\]$_DFF_P_ feeds its port's buffer directly
+   scan_ends: every signal input has a driver
+
+with 8,863 cells, 484 hold buffers (73 on scan paths), setup +56.5 ps at SS
+and hold +36.8 / +14.0 ps at SS / FF, against 8,864, 485, and the same
+slacks with the defect.
+
+The lane's hook calls the same walk without ``separate_scan_outs``. On the
+release 1.1 lane's placement no scan_out branch carries a functional load
+(each of the four runs from its end flop through repeaters that feed only
+the port, or straight to the port's buffer), and its sign-off passed
+``structure`` and ``equiv``; a lane built again with another placement needs
+the same step, which would change the lane's clock tree stage.
