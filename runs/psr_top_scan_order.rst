@@ -131,7 +131,7 @@ A defect of the step, found in the working build
 ------------------------------------------------
 
 The first sign-off of the release 1.1 top (working build, top stages of
-commit ab9aaec) failed ``structure``::
+commit fd3c55a) failed ``structure``::
 
    FAIL  structure    5 of 6 items passed, 56 s
            fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": wire3993.A
