@@ -252,3 +252,30 @@ held unchanged for this release, so no row adds a bench case.
        per chain, lengths within one flop in a domain).
      - ``tests/floorplan_faults.sh``, whose planted ``chain_domain`` and
        ``chain_length`` faults fail the check on the top's database.
+
+One more failing case was found by the first sign-off of the release 1.1 top,
+not by the review:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1.1-1
+     - Placement's repair may hang a functional load on the repeaters
+       between a chain's end flop and its ``scan_out`` port. The scan order
+       along the tree moves that branch to the new chain end, and the load
+       with it; at the top the turn of the chain ends then cut it off, and
+       ``_5773_`` (into ``stage_data[110]``) was left without a driver.
+     - high (function)
+     - At the top, each chain's ``scan_out`` branch gets its own buffer at
+       the end flop before the walk, the turn no longer cuts the old end's
+       branch, and the hook stops on any undriven signal input
+       (commit f522f19). The lane's placement puts no functional load on
+       those branches; a lane built again needs the same step.
+     - The sign-off's ``structure`` and ``equiv`` checks of both levels;
+       ``runs/psr_top_scan_order.rst``, *A defect of the step*.
