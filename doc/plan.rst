@@ -52,11 +52,11 @@ This page was written before the first layout, and its sizes, delays and
 power figures are planned or estimated; the section `Estimates and
 provisional sizes`_ lists which. The one exception is the column of placed
 cells, which gives the recovered count of release 1.1 with ``RANGE_ENTRIES``
-at 48, its largest accepted value: 22,042 cells a lane and 9,408 in the top,
-97,576 in all, from the routed revision A databases of release 1.1's working
+at 48, its largest accepted value: 22,042 cells a lane and 9,407 in the top,
+97,575 in all, from the routed revision A databases of release 1.1's working
 build (the README's table *Release 1.0 against 1.1*). Release 1.0
 placed 115,572 cells, of which 17,237 were hold buffers; release 1.1 orders
-the scan chains along the clock tree, and the repair then needs 2,941 in
+the scan chains along the clock tree, and the repair then needs 2,940 in
 all. The resolver stays below the first estimate by about 12,000 cells, and
 nothing is added to reach it.
 
@@ -768,7 +768,7 @@ The following rest on estimates and will be set again from the first runs:
 - The cell counts (24,000 per lane, 14,000 in the top) and the 0.13 um2 mean
   cell area are estimates. The placed lane has 20,216 cells of 0.165 um2 on
   average at 48 entries, and the placed top 7,537. Routed, release 1.1 has
-  22,042 cells a lane and 9,408 in the top (table at the head of this page).
+  22,042 cells a lane and 9,407 in the top (table at the head of this page).
 - The logic power, the densities and the 35 um bump pitch rest on the power
   estimate above. The first full sign-off run's ir check at both levels
   confirms or resets them.

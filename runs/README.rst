@@ -321,3 +321,43 @@ page.
      - –
      - –
      - ``psr_lane_route_time.rst``
+   * - Release 1.1: lane sign-off after the ECO round, lane stages of commit 32b7eaa (working build)
+     - lane
+     - sign-off (PASS)
+     - +16.5
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 3,671
+     - *Release 1.1, the working build* in ``make_signoff.rst``
+   * - Release 1.1: lane revision B, its round unchanged (working build)
+     - lane
+     - sign-off (OPEN, frozen and goals on tool rows)
+     - +16.5
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 3,671
+     - *Release 1.1, the working build* in ``make_signoff.rst``
+   * - Release 1.1: top on the final lane views, commit fd3c55a
+     - top
+     - sign-off (FAIL, structure: an undriven input)
+     - –
+     - –
+     - –
+     - 0
+     - –
+     - –
+     - ``psr_top_scan_order.rst``, *A defect of the step*
+   * - Release 1.1: top again from the clock tree (commit f522f19), with lane 1's clock buffer on SLVT in its ECO round (commit 4594fb2)
+     - top
+     - sign-off (PASS); revision B round stopped
+     - +101.6 (top), flat +16.5
+     - 0
+     - +7.0 (FF), flat +6.7 (FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 1,433
+     - *Release 1.1, the working build* in ``make_signoff.rst``

@@ -220,3 +220,143 @@ TOP_DATABASE=build/psr_top/results/asap7/psr_top/revb/6_final.odb openroad
    resolver: 115731 cells (top 10603 + 4 x lane 26282), +5.2% against the estimate of 110000, 52 SRAM macros
    pass resolver SLVT: 8.0% of cells (at most 32%)
    VT SHARE PASS
+
+Release 1.1, the working build
+------------------------------
+
+Release 1.1 was built in the working build, not yet from an empty one. Its
+lane stages are those of commit 32b7eaa with the lane's ECO round
+(``flow/psr_lane/eco_setup.tcl``); the lane's synthesis to revision B was
+already built when ``make signoff NUM_CORES=8 SIGNOFF_OPTIONS=--record``
+started at commit fd3c55a, and its content stamps held every lane stage.
+
+First run, commit fd3c55a
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's two sign-off runs went beside the top's build, 4 threads each::
+
+   SIGNOFF PASS psr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL psr_lane_revb (not signed off): 27 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The lane's revision B round found nothing to change and wrote a database
+byte for byte equal to revision A's (same SHA-1 of ``6_final.odb``,
+``6_final.def`` and ``6_final.v``), and ``frozen`` stops on that::
+
+   ERROR frozen       0 of 1 items passed, 62 s
+           error run: frozen.start is the final layout itself
+
+``goals`` then has no ``cells_added`` to count. Both stand as tool rows in
+``tb/pending``, with ``scripts/check_revb_unchanged.sh`` (seen to fail on a
+copy with one byte changed and on a missing file) and the ECO limits check
+in their place. Run again with the rows::
+
+   SIGNOFF OPEN psr_lane_revb (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The top was built from synthesis on the lane's final views (1 h 35 min to
+its views, 53 min of it the detailed route) and its revision B round ran.
+The first top sign-off failed ``structure`` on an input without a driver,
+the scan order's defect of ``runs/psr_top_scan_order.rst``, and both top
+runs were stopped.
+
+Second run of the top, commits f522f19 and 4594fb2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the fix of commit f522f19 the top was built again from its clock tree
+stage. Its sign-off passed ``structure``, ``equiv`` and every check up to the
+decks, and the flat timing check, run on its folder beside it, failed one
+item at SS::
+
+   FAIL insertion func SS: 595.6 ps at most, over 18914 core_clk flops (17548 in the lanes), limit 595
+
+The latest registers were lane 1's range entries; the lanes' latest
+arrivals were 584.2, 595.6, 586.2 and 591.9 ps and the top's 579.3 ps. The
+entries' gated trees end later than in release 1.0, since the entries spread
+(``runs/psr_lane_route_time.rst``), and the top's balance left lane 1 6.5 ps
+behind lane 2. Commit 4594fb2 adds ``flow/psr_top/eco_lane_clock.tcl`` to the
+top's ECO round: the buffer that drives ``u_lane1/core_clk`` goes to SLVT,
+with its outline, pins and wires unchanged. A trial round on the same
+routed top, timed flat with the round's own extraction, which read the
+unchanged top at 595.6 ps as sign-off's did, gave lane 1's latest register
+590.0 ps and the whole 591.9 ps (lane 3), with the round's setup +101.6 ps
+and hold +26.0 / +7.0 ps at SS / FF.
+
+The revision B round on the rebuilt top stopped::
+
+   eco: checker over 2 pieces, 1 markers between touched and other nets, on 2 nets
+   Error: eco_retry.tcl, 44 eco: routing violations after 3 attempts
+
+on a corner-spacing marker between the rerouted
+``u_cfg_stage3.neighbor_done_data[10]`` and the held ``_4463_``, which a
+fourth attempt would route; the limit of three attempts is in
+``flow/eco/eco_procs.tcl``, an input of the lane's ECO stage too, so raising
+it rebuilds both levels (``tb/pending``, ``top_revb_eco_route``).
+
+The top's ECO round then ran in the working build with the edit::
+
+   eco: lane_clock_1 from BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_SL
+   eco: 113 nets to route, 10005 held with 178611 shapes
+   eco: checker over 13 pieces, 0 markers between touched and other nets, on 0 nets
+   eco: end slow setup 101.6 ps, hold 26.0 ps
+   eco: end fast setup 291.9 ps, hold 7.0 ps
+
+and the top's sign-off on its final database::
+
+   SIGNOFF PASS psr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks on revision A, each run by its ``make`` target on the final
+databases and the two sign-off folders::
+
+   SCAN SHIFT PASS: 4 of 4 chains shift 2257 bits through, at a 10.0 ns period
+   SCAN SHIFT PASS: 19 of 19 chains shift 2257 bits through, at a 10.0 ns period
+   FOUR-STATE PASS
+   VT SHARE PASS
+   FLAT TIMING PASS
+   IR SUM PASS
+   FLOORPLAN PASS
+   FLOORPLAN PASS
+
+and the proofs (``make check-proofs``: ``one_command``, 4 tasks, and
+``entry_live``, each DONE (PASS)). The lane's checks and the proofs ran
+once the lane was final, the top's once its ECO round had written its final
+database. Flat timing, from
+``build/checks/flat_timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, func
+     - Hold, func and shift
+     - Insertion and skew
+   * - SS
+     - +16.52 ps
+     - +25.93 ps
+     - 591.9 and 54.6 ps
+   * - TT
+     - –
+     - –
+     - 448.6 and 40.3 ps
+   * - FF
+     - +289.99 ps
+     - +6.74 ps
+     - 368.1 and 34.3 ps
+
+The worst flat setup path is the lane's own (+16.52 ps, as in its sign-off),
+and the worst flat hold path runs inside the top, from
+``u_cfg_stage0.command_data[13]`` into the neighbor SRAM of translate 0.
+
+The revision B round on this top stopped as on the one before, after three
+attempts, on one marker. Revision B of the top was therefore neither built
+nor signed off for release 1.1, and its own checks did not run; the lane's
+revision B checks passed (scan shift, floorplan, ECO limits: 0 of 22,054
+instances, and the byte-for-byte comparison).
+
+Times: the lane's two sign-off runs 24 and 34 min with 4 threads each, the
+top from synthesis to its views 1 h 35 min, the top again from its clock
+tree to its views 1 h 0 min (the detailed route 45 min, beside the landing
+checks), the top's ECO round again with its final stage and views 20 min,
+and its sign-off 59 min (its deck checks 47 min) with the revision B round beside it.
+
+With ``--record`` the runs of psr_lane, psr_lane_revb and psr_top wrote their
+rows to ``runs/signoff.csv``. The rows of psr_top_revb are still those of
+release 1.0, since no revision B top of release 1.1 was signed off.

@@ -10,100 +10,97 @@ result 11 cycles after the request. It is built as a lane partition
 SRAMs, the translate stages and the configuration unit): 52 SRAM macros in
 all.
 
-![Routed top, revision A](runs/psr_top_routed.png)
+![Routed top, release 1.1, revision A](runs/psr_top_11_routed.png)
 
-The picture is the routed top of the signed-off run
-(`runs/psr_top_signoff2.rst`), with the four lanes in a row over the band
-that holds the neighbor SRAMs, the translate stages and the configuration
-unit. The routed revision B top, with pipes 2 and 3 leaving on the east
-edge, is `runs/psr_top_revb_routed.png`.
+The picture is the routed top of release 1.1's working build, with the four
+lanes in a row over the band that holds the neighbor SRAMs, the translate
+stages and the configuration unit. The routed release 1.1 lane is
+`runs/psr_lane_11_routed.png`; release 1.0's top and lane are
+`runs/psr_top_routed.png` and `runs/psr_lane_routed.png`, and its routed
+revision B top, with pipes 2 and 3 leaving on the east edge, is
+`runs/psr_top_revb_routed.png`.
 
-**Status: release 1.0 is signed off at both levels of both revisions
-(tag v1.0); release 1.1 is being built and is not signed off yet.** Release
-1.0 was signed off by one `make signoff NUM_CORES=8
-SIGNOFF_OPTIONS=--record` on a clean checkout of commit ed56912, with an
-empty `build/` (`runs/make_signoff.rst`, *Release 1.0*): SIGNOFF PASS
-psr_lane, psr_top, psr_lane_revb and psr_top_revb, and every own check
-passed on both revisions. Tag v1.0 marks the commit that held that README.
+**Status: release 1.1 is signed off at revision A of both levels in its working build (SIGNOFF PASS psr_lane and psr_top, and every own check of revision A passes); revision B is not: the lane's run ends SIGNOFF OPEN on two tool rows, and the top's revision B round stops before writing a database (`tb/pending`). Release 1.0 stays signed off at both
+levels of both revisions (tag v1.0, `runs/make_signoff.rst`, *Release 1.0*).**
 
-Release 1.1 recovers area and power without touching function, ports or
-outline: the scan chains are ordered along the built clock tree at both
-levels, the lane's configuration read-back registers its one-hot entry
-select in the first cycle of a range read, each lane and translate stage
-takes its own copy of the core logic reset register, and a Vt-swap ECO
-round on the lane's routed database closes its last setup path. The
-figures below are those of release 1.0 unless a row names release 1.1; the
-section *Release 1.0 against 1.1* gives what the working build of release
-1.1 has reached so far.
+Release 1.1 recovers area without touching function, ports or outline: the
+scan chains are ordered along the built clock tree at both levels, the
+lane's configuration read-back registers its one-hot entry select in the
+first cycle of a range read, each lane and translate stage takes its own
+copy of the core logic reset register, a Vt-swap ECO round on the lane's
+routed database closes its last setup path, and one on the top's puts lane
+1's clock buffer on SLVT. Its figures come from the working build at commit
+4594fb2 (`runs/make_signoff.rst`, *Release 1.1, the working build*); the
+release run from an empty build has not been made.
 
 ## Targets and measured results
 
 Revision A is the block as first closed; revision B is the timing and pin
 ECO on revision A's routed databases (pipes 2 and 3's results on the east
-edge, 472 ps port budgets). Every figure below comes from the release 1.0
-run, one `make signoff` on a clean checkout at commit ed56912
-(`runs/make_signoff.rst`, *Release 1.0*), unless its row names another run.
+edge, 472 ps port budgets). The figures are release 1.1's, from the runs of
+its working build (`runs/make_signoff.rst`, *Release 1.1, the working
+build*) unless the row names another run. Release 1.0's are in the next
+section and in `runs/make_signoff.rst`, *Release 1.0*.
 
-| Target (statement of work) | Revision A | Revision B | Run |
+| Target (statement of work) | Release 1.1, revision A | Release 1.1, revision B | Run |
 |---|---|---|---|
-| Core clock 943 ps at SS, 0.63 V, 100 C | setup: lane +11.0 ps, top +38.9 ps on the lane's routed views, flat across both levels +11.03 ps | lane +11.0 ps, top +20.1 ps, flat +11.03 ps | sign-off runs and `scripts/check_flat_timing.sh` |
-| Hold, uncertainty 8 ps | lane +33.5 / +19.0 / +10.4 ps and top +28.4 / +16.8 / +3.5 ps at SS / TT / FF; flat +3.29 ps at FF | lane as revision A; top +3.5 ps at FF; flat +3.28 ps at FF | as above |
+| Core clock 943 ps at SS, 0.63 V, 100 C | setup: lane +16.5 ps, top +101.6 ps on the lane's routed views, flat across both levels +16.52 ps | lane: the database of revision A, +16.5 ps with revision B's budgets; top: not built (its ECO round stops, `tb/pending`) | sign-off runs and `scripts/check_flat_timing.sh` |
+| Hold, uncertainty 8 ps | lane +26.0 / +18.0 / +8.4 ps and top +25.9 / +15.8 / +7.0 ps at SS / TT / FF; flat +6.74 ps at FF | lane as revision A; top not built | as above |
 | Port budgets | 377 ps on lookup and result ports | 472 ps (lane lookup 545 ps), held by revision B's constraints | `signoff/psr_top_revb.toml`, `doc/plan.rst` *Revision B* |
-| Placed timing within 5% of the period (-47 ps) | met at both levels | no placement (ECO on the routed database) | `runs/psr_lane_place.rst`, `runs/psr_top_place.rst` |
-| Throughput one resolution per lane per cycle, 4.24 G/s | 4.0 resolutions per cycle over the workload's steady window, so 4.24 per ns | the same, on revision B's netlist | the `bench` and `gatesim` checks of each sign-off run |
-| Request to result at most 12 cycles | 11 cycles, asserted on every result in every bench run | 11 cycles, asserted by the bench on the revision B netlist | as above |
-| About 110,000 placed cells, 24,000 per lane, 14,000 top | lane 26,282, top 10,444, 115,572 (+5.1%) in all | lane 26,282, top 10,603, 115,731 (+5.2%) in all | sign-off `size` and `placement` |
-| 52 SRAM macros | 12 per lane, 4 in the top | the same, each in its revision A place | sign-off `macros` and `frozen` |
-| Clock insertion at most 595 ps, skew at most 100 ps | flat across 18,714 core_clk flops: insertion and skew 557.4 and 54.8 ps at SS, 423.4 and 40.9 ps at TT, 347.4 and 34.1 ps at FF | the same, 557.4 and 54.8 ps at SS (no clock cell touched) | `scripts/check_flat_timing.sh` |
-| SLVT at most 32% of cells | lane 8.3%, top 4.5%, resolver 8.0% | lane 8.3%, top 4.5%, resolver 8.0% | `scripts/check_vt_share.tcl` (release 1.0: revision B by hand; it is in `make signoff` from release 1.1) |
-| Top strip about 6:1, lanes about 2:1, 52% start | top 943.8 x 155.0 um core, 6.09:1; lane 221.1 x 99.4 um, 2.23:1 | outlines unchanged | `scripts/check_floorplan.tcl` |
-| Die area at most 23,400 um² (lane), 151,100 um² (top) | lane 23,369 um², top 151,037 um² | unchanged | sign-off `goals` |
-| Channels between partitions at most 12 um | 10.04 um | unchanged | `scripts/check_floorplan.tcl` |
-| Edges: lookups north, results south, configuration west | all 569 top signal pins and 246 lane pins on their planned edges | pipes 2 and 3's 106 result pins on the east edge on M4, in bit order; the others unchanged | `scripts/check_floorplan.tcl` |
-| Layers: lane M1 to M6, top M1 to M7, power M8 and M9 | routed within them, 0 overflow, 0 router violations, DRC and LVS pass | the same | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop at most 3% (2.2% top, 0.8% lane) | lane 0.21%, top 1.40% VDD and 1.43% VSS at its bumps; lane and top together 1.60% VDD and 1.62% VSS | lane and top together 1.60% VDD and 1.62% VSS | sign-off `ir`, `scripts/check_ir_sum.tcl` |
-| Power (workload) | lane 78.5 mW, top with four lanes 335.6 mW | lane 78.5 mW, top 335.8 mW | sign-off `power` |
-| Full scan, modes func and shift | every flop a scan flop, 4 chains per lane, 19 at the top ports; scan shift passes through all 19 chains of the routed top with the lanes flat | the same on revision B | `scripts/scan_shift/run.sh` |
-| Late changes: at most 2% of instances added or moved; no clock cell, SRAM or outline touched | – | lane 0 of 26,294; top 159 added and 14 moved of 10,452 (1.66%), no clock cell touched | sign-off `frozen`, `scripts/check_eco_limits.tcl` |
+| Placed timing within 5% of the period (-47 ps) | met at both levels | no placement (ECO on the routed database) | `runs/psr_lane_place.rst`, `runs/psr_top_place.rst`, `runs/psr_top_reset_copies.rst` |
+| Throughput one resolution per lane per cycle, 4.24 G/s | 4.0 resolutions per cycle over the workload's steady window, so 4.24 per ns | lane: the same, on its revision B netlist | the `bench` and `gatesim` checks of each sign-off run |
+| Request to result at most 12 cycles | 11 cycles, asserted on every result in every bench run | lane: 11 cycles | as above |
+| About 110,000 placed cells, 24,000 per lane, 14,000 top | lane 22,042, top 9,407, 97,575 in all (`RANGE_ENTRIES` at its largest, 48; nothing added to reach the estimate) | lane 22,042 | sign-off `size`, `scripts/check_vt_share.tcl` |
+| 52 SRAM macros | 12 per lane, 4 in the top | lane: each in its revision A place | sign-off `macros`, `scripts/check_eco_limits.tcl` |
+| Clock insertion at most 595 ps, skew at most 100 ps | flat across 18,914 core_clk flops: insertion and skew 591.9 and 54.6 ps at SS, 448.6 and 40.3 ps at TT, 368.1 and 34.3 ps at FF | – | `scripts/check_flat_timing.sh` |
+| SLVT at most 32% of cells | lane 7.8%, top 4.8%, resolver 7.5% | lane 7.8% | `scripts/check_vt_share.tcl` |
+| Top strip about 6:1, lanes about 2:1, 52% start | top 943.8 x 155.0 um core, 6.09:1; lane 221.1 x 99.4 um, 2.23:1 | lane outline unchanged | `scripts/check_floorplan.tcl` |
+| Die area at most 23,400 um² (lane), 151,100 um² (top) | lane 23,369 um², top 151,037 um² | lane unchanged | sign-off `goals` |
+| Channels between partitions at most 12 um | 10.04 um | – | `scripts/check_floorplan.tcl` |
+| Edges: lookups north, results south, configuration west | all 569 top signal pins and 246 lane pins on their planned edges | lane pins in their revision A places | `scripts/check_floorplan.tcl` |
+| Layers: lane M1 to M6, top M1 to M7, power M8 and M9 | routed within them, 0 overflow, 0 router violations, DRC and LVS pass | lane: the same | sign-off `routing`, `drc`, `lvs` |
+| Static IR drop at most 3% (2.2% top, 0.8% lane) | lane 0.21%, top 1.40% VDD and 1.44% VSS at its bumps; lane and top together 1.61% VDD and 1.63% VSS | – | sign-off `ir`, `scripts/check_ir_sum.tcl` |
+| Power (workload) | lane 78.7 mW, top with four lanes 336.3 mW | lane 78.7 mW | sign-off `power` |
+| Full scan, modes func and shift | every flop a scan flop, 4 chains per lane (1,096 and 1,097 flops), 19 at the top ports (683, 683 and 429 at the top); scan shift passes through all 19 chains of the routed top with the lanes flat | lane: 4 of 4 chains | `scripts/scan_shift/run.sh`, `scripts/check_floorplan.tcl` |
+| Late changes: at most 2% of instances added or moved; no clock cell, SRAM or outline touched | – | lane 0 of 22,054 instances, its database byte for byte revision A's; top not built | `scripts/check_eco_limits.tcl`, `scripts/check_revb_unchanged.sh` (sign-off `frozen` can't judge an unchanged database: a tool row in `tb/pending`) |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
-commit 4ce20dc, in 17 min 40 s with an empty HOME, on a quiet machine.
+commit f522f19, in 17 min 25 s with an empty HOME, with the top's detailed
+route running beside them.
 
 ## Release 1.0 against 1.1
 
-Release 1.1's figures so far come from its working build, whose lane stages
-are those of commit 32b7eaa, with the lane's ECO round of commit b7cdd3c
-tried on its routed database, and from the runs named in the last column.
-The release run of 1.1 has not been made. The lane's sign-off ran on the
-routed lane before its ECO round.
+Release 1.0 from its release run (`runs/make_signoff.rst`, *Release 1.0*),
+release 1.1 from its working build at commit 4594fb2 (*Release 1.1, the
+working build*). Hold buffers are counted in the final databases by
+`scripts/probes/hold_targets.tcl` (a buffer named `hold*`); on scan inputs
+means that every pin it reaches is a scan input.
 
-| Figure | Release 1.0 | Release 1.1 so far | Run |
-|---|---|---|---|
-| Lane placed cells | 26,282 | 22,042 | lane sign-off `size` |
-| Lane hold buffers, routed | 3,888 | 585 (target at most 1,000) | count of the repair's hold buffers in `6_final.odb` |
-| Lane cell area | 3,960.3 um² | 3,670.8 um² | lane sign-off |
-| Lane signal wire | 241,470 um | 278,244 um | lane sign-off |
-| Lane setup at SS | +11.0 ps | -8.2 ps routed, +16.5 ps after the ECO round (2 Vt swaps, no wire changed) | lane sign-off; `runs/psr_lane_readback.rst` |
-| Lane hold at SS / FF | +33.5 / +10.4 ps | +26.0 / +8.4 ps | lane sign-off |
-| Lane configuration read-back at SS, routed | +11.0 ps | +43.4 ps | `runs/psr_lane_readback.rst` |
-| Lane power at the workload (TT) | 78.48 mW | 78.70 mW | lane sign-off `power` |
-| Lane clock skew, clock slew | 30.1 ps, 24.9 ps | 43.4 ps, 45.3 ps | lane sign-off `clocks` |
-| Lane detailed route (8 threads) | 1 h 41 min | 3 h 01 min | `make psr_lane-views` |
-| Top hold buffers after the tree, on release 1.0's placement | 1,502 (800 on scan paths) | 770 (75 on scan paths) | `runs/psr_top_scan_order.rst` |
-| Top after the tree, new top RTL on the lane's views before its ECO round: cells, hold buffers | 9,830, 1,502 | 8,864, 485 | top stage report `4_cts_stage.rpt` of the working build |
-| Top after the tree: setup at SS, hold at SS / FF | +32.8 ps, +34.3 / +11.9 ps | +56.5 ps, +36.8 / +14.0 ps | as above |
-| Top routed, after its hold round at the lane pins: setup at SS, hold at SS / FF (top alone) | +38.9 ps, +28.4 / +3.5 ps (sign-off) | +97.8 ps, +26.0 / +6.8 ps (on the lane's views before its round) | release 1.0 sign-off; the round's own report in the working build |
-| Worst core logic reset path at placement, SS | +109.8 ps | +182.2 ps | `runs/psr_top_reset_copies.rst` |
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Placed cells, lane / top / resolver | 26,282 / 10,444 / 115,572 | 22,042 / 9,407 / 97,575 |
+| Hold buffers, lane (target at most 1,000) | 3,888 | 585 |
+| Hold buffers, top / on scan inputs (target a cut of at least three quarters) | 1,685 / 847 | 600 / 88 (-90%) |
+| Cell area, lane / top | 3,960.3 / 1,501.8 um² | 3,670.8 / 1,433.2 um² |
+| Power at the workload, lane / top with four lanes | 78.48 / 335.63 mW | 78.70 / 336.28 mW |
+| Setup at SS, lane / top / flat | +11.03 / +38.92 / +11.03 ps | +16.52 / +101.64 / +16.52 ps |
+| Hold at SS, lane / top | +33.5 / +28.4 ps | +26.0 / +25.9 ps |
+| Hold at FF, lane / top / flat | +10.45 / +3.47 / +3.29 ps | +8.41 / +6.99 / +6.74 ps |
+| Flat clock insertion and skew at SS | 557.4 and 54.8 ps | 591.9 and 54.6 ps |
+| Lane signal wire, clock skew, clock slew | 241,470 um, 30.1 ps, 24.9 ps | 278,244 um, 43.4 ps, 45.3 ps |
+| Lane detailed route, 8 threads | 1 h 41 min | 3 h 01 min |
+| Release run from an empty build | 5 h 28 min (from the lane's built clock tree) | not made |
 
-The routed release 1.1 lane, after its ECO round, is
-`runs/psr_lane_11_routed.png`.
-
-The lane lost its hold buffers but gained 15% of signal wire, so its power
-at the workload did not fall. Chain neighbors now sit on one leaf but are
-spread further apart (QN to SI hops of 22,195 um in all against 12,819 um in
-the restitched trial), and the detailed route took twice as long.
+The lane shed 3,303 hold buffers and 7.3% of its cell area, and its setup
+path closed at +16.5 ps, but its power did not fall: the read-back's one-hot
+AND-OR spread each range entry's registers over about twice the area at
+global placement, and the longer gated clock nets and scan hops cost more
+than the buffers saved (`runs/psr_lane_route_time.rst`). That spread also
+made the lane's detailed route take twice as long, and pushed the latest
+flat clock arrival to the insertion limit, which the top's ECO round now
+keeps 3 ps below it.
 
 ## Test command
 
@@ -158,11 +155,12 @@ result from the committed files.
 
 ## RTL freeze
 
-The RTL is frozen at commit 585bf65. The function sign-off of both levels
-passes on it, with 100% of lines and 99.4% (top) and 98.3% (lane) of
-branches covered (`runs/rtl_freeze.rst`), and coverage runs in CI. Any later
-RTL change gives its reason from a report, a review or a failing test, in its
-commit and under `runs/`.
+The RTL was frozen at commit 585bf65 for release 1.0. Release 1.1 changed it
+in two places, the lane's range read-back and the top's reset copies, each
+with its reason in a run record and the function sign-off with mutants run
+on it before any rebuild (`runs/rtl_freeze.rst`, *Release 1.1*). Coverage
+runs in CI. Any later RTL change gives its reason from a report, a review or
+a failing test, in its commit and under `runs/`.
 
 ## Status
 
@@ -171,36 +169,61 @@ revision A and revision B of the lane and the top (SIGNOFF PASS psr_lane,
 psr_top, psr_lane_revb, psr_top_revb), with every own check passing on
 both revisions. Tag v1.0 stays on it.
 
-Release 1.1 is in progress at the head of main. Done and committed:
+Release 1.1, in the working build at commit 4594fb2:
+- SIGNOFF PASS psr_lane (28 passed) and SIGNOFF PASS psr_top (29 passed),
+  revision A of both levels.
+- Every own check of revision A passes: scan shift through 4 and 19
+  chains, four-state, Vt share, flat timing, IR sum, floorplan of both
+  levels and both proofs.
+- psr_lane_revb: SIGNOFF OPEN, 27 passed, `frozen` and `goals` open on tool
+  rows; the lane's revision B checks pass (scan shift, floorplan, ECO limits
+  and the byte-for-byte comparison).
+- psr_top_revb: not built, since the top's revision B round stops
+  (`top_revb_eco_route`).
+
+Done in release 1.1:
 - Scan chains ordered along the built clock tree at both levels
-  (`flow/lib/clock_scan_order.tcl`); at the top each chain ends on its flop
-  nearest `scan_out`, with a buffer of its own. The placement-stage stitch
-  stays, so CI's chain check is unchanged, and the floorplan check in
-  `make signoff` follows every chain on the final databases, now with its
-  lengths (chains of one clock within one flop) and a planted chain that
-  crosses domains.
+  (`flow/lib/clock_scan_order.tcl`): the lane's hold buffers fell from
+  3,888 to 585, the top's on scan inputs from 847 to 88. At the top each
+  chain ends on its flop nearest `scan_out`, with a buffer of its own, and
+  each `scan_out` branch leaves its old end flop on its own buffer before
+  the walk, so no functional load moves with it (`runs/psr_top_scan_order.rst`,
+  *A defect of the step*). The placement-stage stitch stays, so CI's chain
+  check is unchanged, and the floorplan check follows every chain on the
+  final databases with its lengths and clock domain.
 - The lane's read-back registers its one-hot entry select
   (`runs/psr_lane_readback.rst`), and a Vt-swap ECO round closes the lane's
-  range compare on its routed database.
+  range compare on its routed database (+16.5 ps at SS).
 - A copy of the core logic reset register for each lane and translate stage
   (`runs/psr_top_reset_copies.rst`).
+- The top's ECO round puts lane 1's clock buffer on SLVT, which keeps the
+  latest flat clock arrival under 595 ps.
 - The `entry_live` mutant is proved unreachable under lane resets of two
   edges or more (`tests/entry_live.sby`), and `make check-proofs` runs both
-  proofs among the own checks (`runs/rtl_freeze.rst`, *Release 1.1*).
+  proofs among the own checks.
 - Revision B's constraints read revision A's and change only its budgets,
-  and the Vt share check runs on revision B in `make signoff`.
+  the Vt share check runs on revision B in `make signoff`, and
+  `doc/plan.rst` gives the recovered size (97,575 cells against the first
+  estimate of 110,000).
 
-Open:
-- The release 1.1 top has not been built on the final lane views, revision
-  B has not been run on the new databases, and no sign-off of release 1.1
-  has passed. The lane's sign-off before its ECO round failed only `slack`
-  (-8.2 ps at SS, one endpoint), with the other 27 checks passing; the
-  round closes that path in a trial on the same database (+16.5 ps).
-- The lane's detailed route now takes 3 h 01 min with 8 threads, against
-  1 h 41 min for release 1.0, so the release run of 1.1 will need about
-  7 h on this machine.
-- Lane power at the workload did not fall (78.70 against 78.48 mW), since
-  the scan order along the tree spreads chain neighbors further apart.
+Open (each in `tb/pending` where it is an item of a check):
+- Release 1.1's release run, one `make signoff` from an empty build, has
+  not been made. From an empty build it needs the lane's detailed route
+  first, 3 h 01 min with 8 threads in the working build, and about 7 h in
+  all on this machine.
+- The lane's revision B sign-off ends SIGNOFF OPEN: its round changes
+  nothing, so its database equals revision A's and signoff's `frozen`
+  check stops on it ("frozen.start is the final layout itself"), and
+  `goals` has no count of added cells. Both are tool rows; the byte-for-byte
+  comparison and the ECO limits check stand in. The top's revision B run
+  reads the lane's run, and `levels` leaves it open while the lane's is.
+- The top's revision B round stops after its three routing attempts on one
+  corner-spacing marker (`top_revb_eco_route`); the limit is in
+  `flow/eco/eco_procs.tcl`, which the lane's ECO stage reads too.
+- Lane power at the workload did not fall (78.70 against 78.48 mW), and the
+  lane's detailed route doubled, both from the range entries' spread; a
+  read-back chain on the registered select keeps them together but costs
+  2,925 cells (`runs/psr_lane_route_time.rst`). Neither was taken further.
 - Mutants 28 of the lane's and 25 and 28 of the top's function sign-off
   survive in the range read-back's AND-OR; the locked bench never reads
   those bits at the other value (`tb/pending`, `runs/rtl_freeze.rst`).
@@ -208,9 +231,10 @@ Open:
   unreachable from the top's ports (`tests/one_command.sby`). The
   `entry_live` proof leaves out the first cycles after power-up, before the
   reset from `core_rst_n` reaches the lanes.
+- The lane's clock tree hook calls the scan order without the top's
+  separation of `scan_out` branches; its placement puts no functional load
+  on them, and its sign-off passed `structure` and `equiv`, but a lane
+  placed again needs the step.
 - The sign-off's port budget check holds revision B's functional ports to
   at least revision A's 377 ps, since the locked limits bind first; the
   472 ps stand in revision B's constraints, which every timing check reads.
-- `RANGE_ENTRIES` is at its largest accepted value, 48. Release 1.0 had
-  115,572 cells in all against about 110,000; release 1.1's lane has 22,042
-  against 24,000, and its top's count is not known yet.
