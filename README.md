@@ -20,8 +20,12 @@ stages and the configuration unit. The routed release 1.1 lane is
 revision B top, with pipes 2 and 3 leaving on the east edge, is
 `runs/psr_top_revb_routed.png`.
 
-**Status: release 1.1 is signed off at revision A of both levels in its working build (SIGNOFF PASS psr_lane and psr_top, and every own check of revision A passes); revision B is not: the lane's run ends SIGNOFF OPEN on two tool rows, and the top's revision B round stops before writing a database (`tb/pending`). Release 1.0 stays signed off at both
-levels of both revisions (tag v1.0, `runs/make_signoff.rst`, *Release 1.0*).**
+**Status: release 1.1 is signed off at revision A of both levels in its
+working build (SIGNOFF PASS psr_lane and psr_top, and every own check of
+revision A passes); revision B is not: the lane's run ends SIGNOFF OPEN on two
+tool rows, and the top's revision B round stops before writing a database
+(`tb/pending`). Release 1.0 stays signed off at both levels of both revisions
+(tag v1.0, `runs/make_signoff.rst`, *Release 1.0*).**
 
 Release 1.1 recovers area without touching function, ports or outline: the
 scan chains are ordered along the built clock tree at both levels, the
