@@ -360,3 +360,9 @@ and its sign-off 59 min (its deck checks 47 min) with the revision B round besid
 With ``--record`` the runs of psr_lane, psr_lane_revb and psr_top wrote their
 rows to ``runs/signoff.csv``. The rows of psr_top_revb are still those of
 release 1.0, since no revision B top of release 1.1 was signed off.
+
+The pictures ``runs/psr_top_11_routed.png`` and ``runs/psr_lane_11_routed.png``
+were drawn from the working build's final databases by
+``flow/lib/save_image.tcl`` and reduced to 8 colours, as ``make
+psr_top-routed-image`` and ``make psr_lane-routed-image`` do, under names of
+their own so that release 1.0's pictures stay.
