@@ -1,5 +1,5 @@
 Why the release 1.1 lane routes slowly
-====================================
+======================================
 
 The routed lane of release 1.1 (working build, lane stages of commit
 32b7eaa) has 15% more signal wire than release 1.0's and its detailed route
@@ -181,7 +181,7 @@ clock nets with slower edges raised the clock and register power by
 first, and at this route time it takes more than a working session.
 
 A trial: the chain back, with the registered select
--------------------------------------------------
+---------------------------------------------------
 
 To test the reading above, a scratch copy of the lane took release 1.1's RTL
 with only the read-back loop changed back to a chain of ``if`` statements,
