@@ -526,8 +526,12 @@ proc eco_attempt { touched attempt output } {
 # So the database and the round's state go to a new session, which routes
 # the nets of the violations again, held ones too, since a held net can't
 # give way. Every other net keeps its wire, those of earlier attempts too.
+# A corner-spacing marker against a held net can pass to that net's own
+# neighbour once the held net is routed again: on the release 1.1 top's
+# revision B round the marker moved from one net pair to the next twice, and
+# the fifth attempt was clean. The round stops after five attempts.
 proc eco_retry { start changes routed nets attempt output } {
-  if { $attempt > 3 } {
+  if { $attempt > 5 } {
     error "eco: routing violations after [expr { $attempt - 1 }] attempts"
   }
   foreach net $nets {

@@ -21,6 +21,19 @@ file mkdir $views
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/${name}_$corner.spef
+# The SPEF header's *DATE is the one line that differs between two writes of
+# the same database. It is emptied, so that the stages that read these views
+# (the top's synthesis stamp hashes them) run again only when their content
+# changes.
+set handle [open $views/${name}_$corner.spef]
+set text [read $handle]
+close $handle
+if { ![regsub -line {^\*DATE "[^"]*"$} $text {*DATE ""} text] } {
+  error "write_views: no *DATE line in $views/${name}_$corner.spef"
+}
+set handle [open $views/${name}_$corner.spef w]
+puts -nonewline $handle $text
+close $handle
 read_spef $views/${name}_$corner.spef
 
 # Constraints without a driving cell on the clock ports
