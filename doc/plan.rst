@@ -679,7 +679,7 @@ it:
    own. A marker between a routed net and another net, or a violation that
    the router reports, sends the nets in it to a further attempt in a new
    session, held nets too, with every other wire kept. The round stops
-   after three attempts, on a touched net left without a wire, and on any
+   after five attempts, on a touched net left without a wire, and on any
    other net whose wire differs from the start's.
 5. It puts the fill back and connects the supplies. The final stage then
    writes the database, the GDS and the views as for revision A.

@@ -361,3 +361,13 @@ page.
      - 0 (router and sign-off drc)
      - 1,433
      - *Release 1.1, the working build* in ``make_signoff.rst``
+   * - Release 1.1: make signoff in the working build, commit e8bd7e6 (five ECO routing attempts), the lane from its ECO stage and the top from synthesis
+     - both
+     - sign-off: PASS psr_lane and psr_top (figures as before), OPEN psr_lane_revb (tool rows) and psr_top_revb (levels)
+     - revision B top +20.2, flat +16.5
+     - 0
+     - revision B top +7.0 (FF), flat +6.7 (FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 1,455 (revision B top)
+     - *Third run* in ``make_signoff.rst``; ``psr_top_revb.rst``, *Release 1.1*

@@ -358,8 +358,94 @@ checks), the top's ECO round again with its final stage and views 20 min,
 and its sign-off 59 min (its deck checks 47 min) with the revision B round beside it.
 
 With ``--record`` the runs of psr_lane, psr_lane_revb and psr_top wrote their
-rows to ``runs/signoff.csv``. The rows of psr_top_revb are still those of
-release 1.0, since no revision B top of release 1.1 was signed off.
+rows to ``runs/signoff.csv``. The rows of psr_top_revb were still those of
+release 1.0 after this run, since no revision B top of release 1.1 was
+signed off.
+
+Third run, commit e8bd7e6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit e8bd7e6 lets the ECO round take up to five routing attempts
+(``flow/eco/eco_procs.tcl``), after a trial from the stopped round's third
+attempt, on a scratch copy of its folder, was clean at the fifth
+(``runs/psr_top_revb.rst``, *Release 1.1*), and writes the views' SPEF
+with an empty ``*DATE``. The round's scripts are inputs of the lane's ECO
+stage, so ``make signoff NUM_CORES=8 SIGNOFF_CORES=6
+SIGNOFF_OPTIONS=--record`` in the working build ran the lane from its ECO
+stage (3 min, its round as before), its final stage, views and revision B,
+then the top from synthesis to its views and its revision B, each level's
+sign-off runs and every own check, in 3 h 35 min::
+
+   stamp: build/psr_lane/stamps/base/eco changed
+   stamp: build/psr_top/stamps/base/synth changed
+   make signoff: lane sign-off 2, top build 0, top sign-off 2, checks 0 (0 is a pass)
+
+The sign-off verdicts, 6 threads each, the lane's runs beside the top's
+build and the top's two side by side::
+
+   SIGNOFF PASS psr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN psr_lane_revb (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS psr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN psr_top_revb (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+The top's revision B run fails nothing of its own; its ``levels`` reads the
+lane's revision B run::
+
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail psr_lane: build/signoff/psr_lane_revb/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 152 s
+   PASS  drc          3 of 3 items passed, 3690 s
+
+With ``--record`` the rows of psr_lane, psr_lane_revb and psr_top came out
+equal to the committed ones, so revision A's figures are those of the
+second run, and the rows of psr_top_revb are now release 1.1's: setup
++20.16 ps at SS, hold +25.9 / +15.8 / +6.99 ps at SS / TT / FF, cell area
+1,455.3 um², power with four lanes 336.48 mW, 217,907 um of signal wire,
+1.80% of instances added or moved. The hold buffers of the final databases
+(``scripts/probes/hold_targets.tcl``) are 585 in the lane and 600 in the
+top, 88 of them on scan inputs, in both revisions of the top.
+
+The own checks, four at a time, every one passing; revision B's lines::
+
+   pass changes: 159 added + 10 moved = 169 of 9415 instances (1.80%, at most 2%, 188); 0 removed, 60 resized in place or moved
+   pass clock_tree: 528 clock cells on 386 clock nets (...), none added, moved or resized
+   pass macros: 4 psr_lane, 4 fakeram7_256x32 in their revision A places and orientations
+   ECO LIMITS PASS
+   pass changes: 0 added + 0 moved = 0 of 22054 instances (0.00%, at most 2%, 441); 0 removed, 0 resized in place or moved
+   ECO LIMITS PASS
+   REVB UNCHANGED PASS
+   SCAN SHIFT PASS: 4 of 4 chains shift 2257 bits through, at a 10.0 ns period
+   SCAN SHIFT PASS: 19 of 19 chains shift 2257 bits through, at a 10.0 ns period
+   pass resolver_revb SLVT: 7.5% of cells (at most 32%)
+   VT SHARE PASS revision B
+   FLOORPLAN PASS
+   FLOORPLAN PASS
+   pass setup func SS: worst slack 16.52 ps
+   pass hold func FF: worst slack 6.74 ps
+   pass insertion func SS: 591.8 ps at most, over 18914 core_clk flops (17548 in the lanes), limit 595
+   pass skew func SS: 54.4 ps, limit 100
+   FLAT TIMING PASS
+   pass VDD: lane 0.211% + top 1.4% = 1.61% (at most 3%)
+   pass VSS: lane 0.192% + top 1.44% = 1.63% (at most 3%)
+   IR SUM PASS
+
+and revision A's as in the second run (scan shift 4 and 19 chains,
+four-state, Vt share, flat timing with 591.9 ps of insertion at SS, IR sum,
+floorplan of both levels, both proofs).
+
+Times, from the files' dates: the lane's ECO, final and views 10 min and
+its revision B 9 min; the lane's two sign-off runs 16 and 18 min beside the
+top's build; the top from synthesis to its views 1 h 21 min, its detailed
+route 45 min of it; the top's revision B round with five attempts, its
+final stage and views 28 min; the two top sign-off runs side by side 1 h
+1 min (each one's deck checks 62 min, begun with its first checks); the own
+checks 26 min after them.
+
+The picture ``runs/psr_top_11_revb_routed.png`` was drawn from this run's
+revision B top by ``flow/lib/save_image.tcl`` and reduced to 8 colours, as
+``make psr_top-revb-image`` does, under a name of its own so that release
+1.0's picture stays.
 
 The pictures ``runs/psr_top_11_routed.png`` and ``runs/psr_lane_11_routed.png``
 were drawn from the working build's final databases by

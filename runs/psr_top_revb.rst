@@ -402,3 +402,111 @@ these runs::
 
 The worst flat setup path is inside a lane, so the six rerouted nets left it
 where it was.
+
+Release 1.1
+-----------
+
+Revision B ran again, with the same edit scripts, on release 1.1's routed
+revision A databases. The lane's round found nothing to change, as before
+(``runs/make_signoff.rst``, *Release 1.1, the working build*).
+
+The top's round, at commit 4594fb2, stopped after its third routing
+attempt. Each attempt routes the nets of the markers that the router's
+checker finds between a routed net and another one, held nets too; here the
+marker moved from one pair of nets to the next (the checker's reports,
+``6_1_fill_check_N.*.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After attempt
+     - Marker between touched and other nets (M2, corner spacing)
+   * - 1
+     - two: ``u_cfg_stage3.neighbor_done_data[10]`` and ``net5656`` at (837.53, 15.44) um, ``_0232_`` and ``result3_label[5]`` at (907.90, 25.86) um on M3
+   * - 2
+     - ``neighbor_done_data[10]`` and ``neighbor_done_data[11]`` at (903.16, 17.14) um
+   * - 3
+     - ``_4463_`` and ``neighbor_done_data[10]`` at (903.36, 16.25) um
+   * - 4
+     - ``_4457_`` and ``_4463_`` at (902.82, 17.14) um
+   * - 5
+     - none
+
+The round stopped at the third. A trial on a scratch copy of the stopped
+round's folder, with a limit of five, ran ``flow/eco/eco_retry.tcl`` again
+from the third attempt's database and was clean at the fifth. Commit
+e8bd7e6 takes the limit to five, and the round of the working build's
+``make signoff`` at that commit went the same way, with the same shape
+counts as the trial::
+
+   eco: 325 nets to route, 9952 held with 177811 shapes
+   eco: checker over 8 pieces, 2 markers between touched and other nets, on 4 nets
+   eco: attempt 2 on 4 nets, in a new session
+   eco: checker over 5 pieces, 1 markers between touched and other nets, on 2 nets
+   eco: attempt 3 on 2 nets, in a new session
+   eco: checker over 2 pieces, 1 markers between touched and other nets, on 2 nets
+   eco: attempt 4 on 2 nets, in a new session
+   eco: checker over 2 pieces, 1 markers between touched and other nets, on 2 nets
+   eco: attempt 5 on 2 nets, in a new session
+   eco: 2 nets to route, 10275 held with 184374 shapes
+   eco: checker over 1 pieces, 0 markers between touched and other nets, on 0 nets
+   cells_added 159
+   cells_resized 60
+   cells_moved 10
+   cells_start 9415
+   added_or_moved_pct 1.80
+   nets_rerouted 330
+   nets_altered_untouched 0
+   eco: end slow setup 20.5 ps, hold 26.1 ps
+   eco: end fast setup 151.2 ps, hold 7.0 ps
+
+The edit is release 1.0's: 159 cells added and 10 moved, the same number
+added as on release 1.0's top, of 9,415 instances against 10,452, so 1.80%
+against 1.66% of the 2% allowed. No register was added.
+
+The whole run of ``signoff/psr_top_revb.toml``, 6 threads, ``--record``::
+
+   PASS  frozen       7 of 7 items passed, 152 s
+   PASS  routing      6 of 6 items passed, 644 s
+   PASS  lvs          7 of 7 items passed, 880 s
+   PASS  ir           2 of 2 items passed, 1004 s
+   PASS  drc          3 of 3 items passed, 3690 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail psr_lane: build/signoff/psr_lane_revb/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN psr_top_revb (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+Every check of the top's own passes; ``levels`` stays open while the lane's
+revision B run is OPEN on its tool rows (``tb/pending``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision B top
+     - Release 1.0
+     - Release 1.1
+   * - Setup at SS / hold at FF
+     - +20.14 / +3.46 ps
+     - +20.16 / +6.99 ps
+   * - Added and moved
+     - 173 of 10,452 (1.66%)
+     - 169 of 9,415 (1.80%)
+   * - Cell area
+     - 1,526.5 um²
+     - 1,455.3 um²
+   * - Power, four lanes
+     - 335.84 mW
+     - 336.48 mW
+   * - Signal wire
+     - 217,079 um
+     - 217,907 um
+   * - Verdict
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF OPEN, 29 passed, ``levels`` open
+
+The own checks of revision B passed on these databases: ECO limits at both
+levels, the lane's byte-for-byte comparison, scan shift through 4 and 19
+chains, Vt share (resolver 97,734 cells, 7.5% SLVT), floorplan of both
+levels, flat timing (setup +16.52 ps at SS, hold +6.74 ps at FF, insertion
+591.8 ps at SS) and IR sum (1.61% VDD, 1.63% VSS); their lines are in
+``runs/make_signoff.rst``, *Third run*.

@@ -49,18 +49,18 @@ psr_top,wire_length_um,197687
 psr_top_revb,bench_resolutions_per_cycle,4
 psr_top_revb,bench_workload_from_ns,10385.3
 psr_top_revb,bench_workload_to_ns,14156.3
-psr_top_revb,cell_area_um2,1526.54
+psr_top_revb,cell_area_um2,1455.29
 psr_top_revb,core_area_um2,146272
 psr_top_revb,die_area_um2,151037
-psr_top_revb,eco_added_moved_pct,1.65645
+psr_top_revb,eco_added_moved_pct,1.79653
 psr_top_revb,excepted_endpoints,1728
 psr_top_revb,exceptions,14
-psr_top_revb,hold_slack_ns,0.00346
+psr_top_revb,hold_slack_ns,0.006992
 psr_top_revb,max_delays_ns,0.943
 psr_top_revb,period_ns,0.943
-psr_top_revb,power_mw,335.841
+psr_top_revb,power_mw,336.479
 psr_top_revb,resolutions_per_ns,4.24178
-psr_top_revb,setup_slack_ns,0.02014
-psr_top_revb,synth_cells,5977
-psr_top_revb,timed_endpoints,9156
-psr_top_revb,wire_length_um,217079
+psr_top_revb,setup_slack_ns,0.020161
+psr_top_revb,synth_cells,5894
+psr_top_revb,timed_endpoints,9188
+psr_top_revb,wire_length_um,217907

@@ -15,17 +15,20 @@ all.
 The picture is the routed top of release 1.1's working build, with the four
 lanes in a row over the band that holds the neighbor SRAMs, the translate
 stages and the configuration unit. The routed release 1.1 lane is
-`runs/psr_lane_11_routed.png`; release 1.0's top and lane are
-`runs/psr_top_routed.png` and `runs/psr_lane_routed.png`, and its routed
-revision B top, with pipes 2 and 3 leaving on the east edge, is
+`runs/psr_lane_11_routed.png`, and its routed revision B top, with pipes 2
+and 3 leaving on the east edge, is `runs/psr_top_11_revb_routed.png`;
+release 1.0's are `runs/psr_top_routed.png`, `runs/psr_lane_routed.png` and
 `runs/psr_top_revb_routed.png`.
 
 **Status: release 1.1 is signed off at revision A of both levels in its
-working build (SIGNOFF PASS psr_lane and psr_top, and every own check of
-revision A passes); revision B is not: the lane's run ends SIGNOFF OPEN on two
-tool rows, and the top's revision B round stops before writing a database
-(`tb/pending`). Release 1.0 stays signed off at both levels of both revisions
-(tag v1.0, `runs/make_signoff.rst`, *Release 1.0*).**
+working build (SIGNOFF PASS psr_lane and psr_top), and every own check of
+both revisions passes. Revision B is built at both levels but not signed
+off: the lane's run ends SIGNOFF OPEN on two tool rows (its round changes
+nothing, and signoff's `frozen` can't judge an unchanged database), and the
+top's run ends SIGNOFF OPEN with every check passing but `levels`, which
+reads the lane's open run (`tb/pending`). The release run from an empty
+build has not been made. Release 1.0 stays signed off at both levels of both
+revisions (tag v1.0, `runs/make_signoff.rst`, *Release 1.0*).**
 
 Release 1.1 recovers area without touching function, ports or outline: the
 scan chains are ordered along the built clock tree at both levels, the
@@ -33,9 +36,10 @@ lane's configuration read-back registers its one-hot entry select in the
 first cycle of a range read, each lane and translate stage takes its own
 copy of the core logic reset register, a Vt-swap ECO round on the lane's
 routed database closes its last setup path, and one on the top's puts lane
-1's clock buffer on SLVT. Its figures come from the working build at commit
-4594fb2 (`runs/make_signoff.rst`, *Release 1.1, the working build*); the
-release run from an empty build has not been made.
+1's clock buffer on SLVT. Its figures come from the working build's `make
+signoff` at commit e8bd7e6, which gave revision A the same figures as at
+commit 4594fb2 (`runs/make_signoff.rst`, *Release 1.1, the working build*);
+the release run from an empty build has not been made.
 
 ## Targets and measured results
 
@@ -48,25 +52,25 @@ section and in `runs/make_signoff.rst`, *Release 1.0*.
 
 | Target (statement of work) | Release 1.1, revision A | Release 1.1, revision B | Run |
 |---|---|---|---|
-| Core clock 943 ps at SS, 0.63 V, 100 C | setup: lane +16.5 ps, top +101.6 ps on the lane's routed views, flat across both levels +16.52 ps | lane: the database of revision A, +16.5 ps with revision B's budgets; top: not built (its ECO round stops, `tb/pending`) | sign-off runs and `scripts/check_flat_timing.sh` |
-| Hold, uncertainty 8 ps | lane +26.0 / +18.0 / +8.4 ps and top +25.9 / +15.8 / +7.0 ps at SS / TT / FF; flat +6.74 ps at FF | lane as revision A; top not built | as above |
+| Core clock 943 ps at SS, 0.63 V, 100 C | setup: lane +16.5 ps, top +101.6 ps on the lane's routed views, flat across both levels +16.52 ps | lane: the database of revision A, +16.5 ps with revision B's budgets; top +20.2 ps; flat +16.52 ps | sign-off runs and `scripts/check_flat_timing.sh` |
+| Hold, uncertainty 8 ps | lane +26.0 / +18.0 / +8.4 ps and top +25.9 / +15.8 / +7.0 ps at SS / TT / FF; flat +6.74 ps at FF | lane as revision A; top +25.9 / +15.8 / +7.0 ps; flat +6.74 ps at FF | as above |
 | Port budgets | 377 ps on lookup and result ports | 472 ps (lane lookup 545 ps), held by revision B's constraints | `signoff/psr_top_revb.toml`, `doc/plan.rst` *Revision B* |
 | Placed timing within 5% of the period (-47 ps) | met at both levels | no placement (ECO on the routed database) | `runs/psr_lane_place.rst`, `runs/psr_top_place.rst`, `runs/psr_top_reset_copies.rst` |
-| Throughput one resolution per lane per cycle, 4.24 G/s | 4.0 resolutions per cycle over the workload's steady window, so 4.24 per ns | lane: the same, on its revision B netlist | the `bench` and `gatesim` checks of each sign-off run |
-| Request to result at most 12 cycles | 11 cycles, asserted on every result in every bench run | lane: 11 cycles | as above |
-| About 110,000 placed cells, 24,000 per lane, 14,000 top | lane 22,042, top 9,407, 97,575 in all (`RANGE_ENTRIES` at its largest, 48; nothing added to reach the estimate) | lane 22,042 | sign-off `size`, `scripts/check_vt_share.tcl` |
-| 52 SRAM macros | 12 per lane, 4 in the top | lane: each in its revision A place | sign-off `macros`, `scripts/check_eco_limits.tcl` |
-| Clock insertion at most 595 ps, skew at most 100 ps | flat across 18,914 core_clk flops: insertion and skew 591.9 and 54.6 ps at SS, 448.6 and 40.3 ps at TT, 368.1 and 34.3 ps at FF | – | `scripts/check_flat_timing.sh` |
-| SLVT at most 32% of cells | lane 7.8%, top 4.8%, resolver 7.5% | lane 7.8% | `scripts/check_vt_share.tcl` |
-| Top strip about 6:1, lanes about 2:1, 52% start | top 943.8 x 155.0 um core, 6.09:1; lane 221.1 x 99.4 um, 2.23:1 | lane outline unchanged | `scripts/check_floorplan.tcl` |
-| Die area at most 23,400 um² (lane), 151,100 um² (top) | lane 23,369 um², top 151,037 um² | lane unchanged | sign-off `goals` |
-| Channels between partitions at most 12 um | 10.04 um | – | `scripts/check_floorplan.tcl` |
-| Edges: lookups north, results south, configuration west | all 569 top signal pins and 246 lane pins on their planned edges | lane pins in their revision A places | `scripts/check_floorplan.tcl` |
-| Layers: lane M1 to M6, top M1 to M7, power M8 and M9 | routed within them, 0 overflow, 0 router violations, DRC and LVS pass | lane: the same | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop at most 3% (2.2% top, 0.8% lane) | lane 0.21%, top 1.40% VDD and 1.44% VSS at its bumps; lane and top together 1.61% VDD and 1.63% VSS | – | sign-off `ir`, `scripts/check_ir_sum.tcl` |
-| Power (workload) | lane 78.7 mW, top with four lanes 336.3 mW | lane 78.7 mW | sign-off `power` |
-| Full scan, modes func and shift | every flop a scan flop, 4 chains per lane (1,096 and 1,097 flops), 19 at the top ports (683, 683 and 429 at the top); scan shift passes through all 19 chains of the routed top with the lanes flat | lane: 4 of 4 chains | `scripts/scan_shift/run.sh`, `scripts/check_floorplan.tcl` |
-| Late changes: at most 2% of instances added or moved; no clock cell, SRAM or outline touched | – | lane 0 of 22,054 instances, its database byte for byte revision A's; top not built | `scripts/check_eco_limits.tcl`, `scripts/check_revb_unchanged.sh` (sign-off `frozen` can't judge an unchanged database: a tool row in `tb/pending`) |
+| Throughput one resolution per lane per cycle, 4.24 G/s | 4.0 resolutions per cycle over the workload's steady window, so 4.24 per ns | the same at both levels, on their revision B netlists | the `bench` and `gatesim` checks of each sign-off run |
+| Request to result at most 12 cycles | 11 cycles, asserted on every result in every bench run | 11 cycles at both levels, no register added | as above |
+| About 110,000 placed cells, 24,000 per lane, 14,000 top | lane 22,042, top 9,407, 97,575 in all (`RANGE_ENTRIES` at its largest, 48; nothing added to reach the estimate) | lane 22,042, top 9,566, 97,734 in all | sign-off `size`, `scripts/check_vt_share.tcl` |
+| 52 SRAM macros | 12 per lane, 4 in the top | each in its revision A place at both levels | sign-off `macros`, `scripts/check_eco_limits.tcl` |
+| Clock insertion at most 595 ps, skew at most 100 ps | flat across 18,914 core_clk flops: insertion and skew 591.9 and 54.6 ps at SS, 448.6 and 40.3 ps at TT, 368.1 and 34.3 ps at FF | flat: 591.8 and 54.4 ps at SS, 448.6 and 40.3 ps at TT, 368.1 and 34.3 ps at FF | `scripts/check_flat_timing.sh` |
+| SLVT at most 32% of cells | lane 7.8%, top 4.8%, resolver 7.5% | lane 7.8%, top 4.9%, resolver 7.5% | `scripts/check_vt_share.tcl` |
+| Top strip about 6:1, lanes about 2:1, 52% start | top 943.8 x 155.0 um core, 6.09:1; lane 221.1 x 99.4 um, 2.23:1 | outlines unchanged | `scripts/check_floorplan.tcl`, `scripts/check_eco_limits.tcl` |
+| Die area at most 23,400 um² (lane), 151,100 um² (top) | lane 23,369 um², top 151,037 um² | unchanged | sign-off `goals` |
+| Channels between partitions at most 12 um | 10.04 um | 10.04 um | `scripts/check_floorplan.tcl` |
+| Edges: lookups north, results south, configuration west | all 569 top signal pins and 246 lane pins on their planned edges | pipes 2 and 3's results on the east edge; lane pins in their revision A places | `scripts/check_floorplan.tcl` |
+| Layers: lane M1 to M6, top M1 to M7, power M8 and M9 | routed within them, 0 overflow, 0 router violations, DRC and LVS pass | the same at both levels | sign-off `routing`, `drc`, `lvs` |
+| Static IR drop at most 3% (2.2% top, 0.8% lane) | lane 0.21%, top 1.40% VDD and 1.44% VSS at its bumps; lane and top together 1.61% VDD and 1.63% VSS | top 1.44%; together 1.61% VDD and 1.63% VSS | sign-off `ir`, `scripts/check_ir_sum.tcl` |
+| Power (workload) | lane 78.7 mW, top with four lanes 336.3 mW | lane 78.7 mW, top with four lanes 336.5 mW | sign-off `power` |
+| Full scan, modes func and shift | every flop a scan flop, 4 chains per lane (1,096 and 1,097 flops), 19 at the top ports (683, 683 and 429 at the top); scan shift passes through all 19 chains of the routed top with the lanes flat | lane: 4 of 4 chains; top: 19 of 19 | `scripts/scan_shift/run.sh`, `scripts/check_floorplan.tcl` |
+| Late changes: at most 2% of instances added or moved; no clock cell, SRAM or outline touched | – | top 159 added + 10 moved = 169 of 9,415 instances (1.80%), no clock cell touched; lane 0 of 22,054, its database byte for byte revision A's | `scripts/check_eco_limits.tcl`, sign-off `frozen` and `goals` (top); `scripts/check_revb_unchanged.sh` (lane: sign-off `frozen` can't judge an unchanged database, a tool row in `tb/pending`) |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
@@ -76,8 +80,9 @@ commit ba8fc2e, in 15 min 6 s with an empty HOME, on a quiet machine.
 ## Release 1.0 against 1.1
 
 Release 1.0 from its release run (`runs/make_signoff.rst`, *Release 1.0*),
-release 1.1 from its working build at commit 4594fb2 (*Release 1.1, the
-working build*). Hold buffers are counted in the final databases by
+release 1.1 from its working build at commits 4594fb2 and e8bd7e6, whose
+revision A runs gave the same figures (*Release 1.1, the working build*).
+Hold buffers are counted in the final databases of e8bd7e6 by
 `scripts/probes/hold_targets.tcl` (a buffer named `hold*`); on scan inputs
 means that every pin it reaches is a scan input.
 
@@ -172,17 +177,18 @@ revision A and revision B of the lane and the top (SIGNOFF PASS psr_lane,
 psr_top, psr_lane_revb, psr_top_revb), with every own check passing on
 both revisions. Tag v1.0 stays on it.
 
-Release 1.1, in the working build at commit 4594fb2:
+Release 1.1, in the working build's `make signoff` at commit e8bd7e6
+(`runs/make_signoff.rst`, *Third run*):
 - SIGNOFF PASS psr_lane (28 passed) and SIGNOFF PASS psr_top (29 passed),
   revision A of both levels.
-- Every own check of revision A passes: scan shift through 4 and 19
+- Every own check of both revisions passes: scan shift through 4 and 19
   chains, four-state, Vt share, flat timing, IR sum, floorplan of both
-  levels and both proofs.
+  levels, ECO limits, the lane's byte-for-byte comparison and both proofs.
 - psr_lane_revb: SIGNOFF OPEN, 27 passed, `frozen` and `goals` open on tool
-  rows; the lane's revision B checks pass (scan shift, floorplan, ECO limits
-  and the byte-for-byte comparison).
-- psr_top_revb: not built, since the top's revision B round stops
-  (`top_revb_eco_route`).
+  rows.
+- psr_top_revb: SIGNOFF OPEN, 29 passed, `levels` open since it reads the
+  lane's open run; `frozen` and `goals` pass (1.80% of instances added or
+  moved).
 
 Done in release 1.1:
 - Scan chains ordered along the built clock tree at both levels
@@ -201,6 +207,12 @@ Done in release 1.1:
   (`runs/psr_top_reset_copies.rst`).
 - The top's ECO round puts lane 1's clock buffer on SLVT, which keeps the
   latest flat clock arrival under 595 ps.
+- The ECO round takes up to five routing attempts: on the top's revision B
+  a corner-spacing marker against a held net moved to the next pair of nets
+  twice, and the fifth attempt was clean (`runs/psr_top_revb.rst`,
+  *Release 1.1*). The views' SPEF is written with an empty `*DATE`, so the
+  top's synthesis no longer runs again when the lane's views are written
+  again with the same content.
 - The `entry_live` mutant is proved unreachable under lane resets of two
   edges or more (`tests/entry_live.sby`), and `make check-proofs` runs both
   proofs among the own checks.
@@ -219,10 +231,8 @@ Open (each in `tb/pending` where it is an item of a check):
   check stops on it ("frozen.start is the final layout itself"), and
   `goals` has no count of added cells. Both are tool rows; the byte-for-byte
   comparison and the ECO limits check stand in. The top's revision B run
-  reads the lane's run, and `levels` leaves it open while the lane's is.
-- The top's revision B round stops after its three routing attempts on one
-  corner-spacing marker (`top_revb_eco_route`); the limit is in
-  `flow/eco/eco_procs.tcl`, which the lane's ECO stage reads too.
+  reads the lane's run, and `levels` leaves it open while the lane's is, so
+  neither revision B level is signed off.
 - Lane power at the workload did not fall (78.70 against 78.48 mW), and the
   lane's detailed route doubled, both from the range entries' spread; a
   read-back chain on the registered select keeps them together but costs
