@@ -75,7 +75,7 @@ section and in `runs/make_signoff.rst`, *Release 1.0*.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
-commit ba8fc2e, in 15 min 6 s with an empty HOME, on a quiet machine.
+commit a289a7d, in 16 min 56 s with an empty HOME, on a quiet machine.
 
 ## Release 1.0 against 1.1
 
