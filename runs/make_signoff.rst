@@ -452,3 +452,20 @@ were drawn from the working build's final databases by
 ``flow/lib/save_image.tcl`` and reduced to 8 colours, as ``make
 psr_top-routed-image`` and ``make psr_lane-routed-image`` do, under names of
 their own so that release 1.0's pictures stay.
+
+Release 1.1, the release run
+----------------------------
+
+A clone of commit afa2e02 with an empty ``build/`` (a link to an empty
+folder), on a machine with nothing else running, started::
+
+   make signoff NUM_CORES=8 SIGNOFF_OPTIONS=--record
+
+with an empty HOME. The lane's synthesis, floorplan, placement and clock
+tree took 13 min and its global route 5 min more, and each stage's database
+has the SHA-1 of the working build's (``1_synth.odb`` b383a476e3b3,
+``3_place.odb`` d50a6dde2809, ``4_cts.odb`` 965b24af90cd, ``5_1_grt.odb``
+5913a2a594fe). The run was in the lane's detailed route, about 3 h with 8
+threads, when the machine's session ended it; its content stamps keep the
+stages through the clock tree, so the same command in the same checkout
+goes on from the lane's route.
