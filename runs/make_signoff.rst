@@ -466,6 +466,6 @@ tree took 13 min and its global route 5 min more, and each stage's database
 has the SHA-1 of the working build's (``1_synth.odb`` b383a476e3b3,
 ``3_place.odb`` d50a6dde2809, ``4_cts.odb`` 965b24af90cd, ``5_1_grt.odb``
 5913a2a594fe). The run was in the lane's detailed route, about 3 h with 8
-threads, when the machine's session ended it; its content stamps keep the
-stages through the clock tree, so the same command in the same checkout
-goes on from the lane's route.
+threads, when this record was written, and the end of the session stops it
+there; its content stamps keep the stages through the clock tree, so the
+same command in the same checkout goes on from the lane's route.
