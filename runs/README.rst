@@ -371,3 +371,13 @@ page.
      - 0 (router and sign-off drc)
      - 1,455 (revision B top)
      - *Third run* in ``make_signoff.rst``; ``psr_top_revb.rst``, *Release 1.1*
+   * - Release 1.1: the release run, one make signoff from an empty build on a clone of afa2e02 (93b2696 from its second part), not finished
+     - both
+     - every build stage of both levels and revisions, databases equal to the working build's; lane sign-off PASS psr_lane, OPEN psr_lane_revb (tool rows); the top's sign-off runs and the own checks not yet run
+     - revision B top +20.5 (its ECO round's end)
+     - –
+     - revision B top +7.0 (FF, its ECO round's end)
+     - 0
+     - 0 (router)
+     - –
+     - *Release 1.1, the release run* in ``make_signoff.rst``

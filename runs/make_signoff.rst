@@ -465,7 +465,97 @@ with an empty HOME. The lane's synthesis, floorplan, placement and clock
 tree took 13 min and its global route 5 min more, and each stage's database
 has the SHA-1 of the working build's (``1_synth.odb`` b383a476e3b3,
 ``3_place.odb`` d50a6dde2809, ``4_cts.odb`` 965b24af90cd, ``5_1_grt.odb``
-5913a2a594fe). The run was in the lane's detailed route, about 3 h with 8
-threads, when this record was written, and the end of the session stops it
-there; its content stamps keep the stages through the clock tree, so the
-same command in the same checkout goes on from the lane's route.
+5913a2a594fe). The end of that session stopped it in the lane's detailed
+route.
+
+Second part
+~~~~~~~~~~~
+
+The checkout was brought to commit 93b2696, whose two commits after
+afa2e02 change only this record, and the same command started again in it
+at 18:56, with an empty HOME and nothing else running. Its content stamps
+kept the lane's stages through the clock tree; the route stage runs global
+and detailed route together, so the global route was made again. Times by
+part, from the command's log and the files' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+   * - lane global route, again
+     - 4 min
+   * - lane detailed route, 8 threads
+     - 2 h 58 min
+   * - lane fill, ECO round and final stage
+     - 4 min
+   * - lane views (three corners, a session each) and revision B
+     - 7 min
+   * - lane sign-off runs, beside the top's build: psr_lane, then
+       psr_lane_revb
+     - 28 min, 33 min
+   * - top synthesis, floorplan, placement and clock tree
+     - 25 min
+   * - top global route and detailed route, 8 threads
+     - 4 min, 51 min
+   * - top fill, ECO round and final stage
+     - 5 min
+   * - top views
+     - 10 min
+   * - top revision B round
+     - 26 min (five routing attempts, as in the working build)
+
+The lane's detailed route went iteration by iteration as in the working
+build (11,571 violations after the first, 2,151, 1,796, 96, 3, 3, then 0),
+and every routed and final database so far has the working build's SHA-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-1, release run and working build
+   * - lane ``5_2_route.odb``
+     - b92a1c45ae84
+   * - lane ``6_final.odb``, revision A, and revision B's, equal to it
+     - 02717954726a
+   * - top ``5_2_route.odb``
+     - fe6fa947799c
+   * - top ``6_final.odb``
+     - 402a85d1531e
+   * - top ``6_final.def``, ``6_final.v``
+     - 925c918b232d, fcf257e2797a
+   * - top revision B ``6_final.odb``
+     - 4697d3ae4c97
+   * - top revision B ``6_final.def``, ``6_final.v``
+     - e1b9b872268f, fa750a933bb1
+
+The lane's two sign-off runs gave::
+
+   SIGNOFF PASS psr_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN psr_lane_revb (not signed off): 26 passed; open: frozen, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Both found ``lock`` not applicable: the clone's folder had no copy of the
+locked limits and bench beside it, which the working build's checkout has,
+so nothing was compared. The copies were put beside the clone during the
+lane's runs, so the top's runs and any later run compare them; ``signoff
+lock`` in the working checkout gives LOCK PASS. With ``--record`` the lane's
+runs left ``runs/signoff.csv`` of the clone unchanged.
+
+The top's revision B round moved its marker as in the working build and was
+clean at its fifth attempt::
+
+   eco: attempt 5 on 2 nets, in a new session
+   eco: 0 routing violations, on 0 signal nets
+   eco: checker over 1 pieces, 0 markers between touched and other nets, on 0 nets
+   eco: end slow setup 20.5 ps, hold 26.1 ps
+   eco: end fast setup 151.2 ps, hold 7.0 ps
+
+At 00:20, 5 h 24 min after the second part started, the command was
+writing the top's revision B reports and views; the top's two sign-off runs and the own
+checks, about 1 h 40 min in the working build, were still to come. The
+end of the session stops it there. Every build stage of both levels and
+both revisions is now kept by its content stamp, so the same command in the
+same checkout goes on from the top's revision B views: the four sign-off
+runs (each is always run again) and the own checks. The release run's
+verdicts, its ``runs/signoff.csv`` and its whole time are recorded when that
+third part ends.
