@@ -230,7 +230,9 @@ held unchanged for this release, so no row adds a bench case.
        rebuild. Survivors that no legal input can expose get a formal proof,
        and those that the locked bench misses are listed as open.
      - The function sign-off runs named in ``runs/rtl_freeze.rst``, section
-       *Release 1.1*, and ``make check-proofs``.
+       *Release 1.1*, and ``make check-proofs``, whose read-back proof
+       (``tests/range_readback.sby``) fails on each of the three survivors
+       of the read-back.
    * - R1.1-4
      - With about 450 fewer hold buffers the top has fewer instances, so the
        same revision B edit is a larger share of the 2% late-change limit,

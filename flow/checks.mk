@@ -51,6 +51,7 @@ proof_run = mkdir -p $(CHECKS)/proofs && \
 check-proofs:
 	$(call proof_run,one_command)
 	$(call proof_run,entry_live)
+	$(call proof_run,range_readback)
 
 # Each own check, seen to fail on a bad input
 # The IR sum test plants its drops in a copy of the lane's sign-off report.
@@ -68,6 +69,7 @@ check-faults: $(check_lane_database) $(check_top_database)
 	tests/top_scan_clock_fault.sh $(psr_top_results) $(CHECKS)/top_scan_clock_fault
 	tests/one_command_fault.sh $(CHECKS)/one_command_fault
 	tests/entry_live_fault.sh $(CHECKS)/entry_live_fault
+	tests/range_readback_fault.sh $(CHECKS)/range_readback_fault
 
 # Revision B
 # The ECO writes each level's revision B database beside its revision A

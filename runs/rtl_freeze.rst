@@ -302,3 +302,40 @@ power-up it can give the lanes short resets before the one from
 ``core_rst_n`` arrives, and the two copies may enter that first full reset in
 different states. The step from the translate stage's ports to the top's is
 argued from the top's wiring, not proved.
+
+Read-back proved
+~~~~~~~~~~~~~~~~
+
+The three survivors of the read-back's AND-OR stay alive against the locked
+bench, so ``tests/range_readback.sby`` checks the read-back on its own. A
+checker drives the range table (48 entries, ``scan_en`` low) with free
+writes, addresses, resets and lookup labels, keeps its own copy of each
+entry's word as last written, and asserts that a read returns it with bits
+62:52 at 0, with the valid bit cleared by each reset since, and that a read
+above the table returns 0. A field is checked once its entry has been
+written after power-up, since the fields keep their contents through a
+reset. The table's entry registers and its registered select are asserted
+against the copy as well, which makes the assertion inductive::
+
+   summary: engine_0 (smtbmc yices) returned pass for basecase
+   summary: engine_0 (smtbmc yices) returned pass for induction
+   summary: successful proof by k-induction.
+   DONE (PASS, rc=0)
+
+It took 85 s. ``tests/range_readback_fault.sh`` plants each of the three
+survivors in a copy of ``psr_range_table.sv`` (bit 18 of the base term stuck
+at 0, the valid term stuck at 0, and entry 17's select inverted in bit 6 of
+the offset term), and the proof fails on each::
+
+   failed assertion range_readback_check.read_back at range_readback_check.sv:107.7-107.85 step 1
+   caught: base_bit18
+   failed assertion range_readback_check.read_back at range_readback_check.sv:107.7-107.85 step 2
+   caught: valid_term
+   failed assertion range_readback_check.read_back at range_readback_check.sv:107.7-107.85 step 1
+   caught: offset_select17
+
+``make check-proofs`` runs it beside the other two proofs, and ``make
+check-faults`` plants the survivors. The function sign-off still counts the
+three as survivors, because it judges mutants by the bench alone, so they
+stay listed in ``tb/pending`` for the next bench release. The proof covers
+the read-back only, not the lookup side of the table, and not shift mode.

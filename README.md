@@ -217,8 +217,9 @@ Done in release 1.1:
   top's synthesis no longer runs again when the lane's views are written
   again with the same content.
 - The `entry_live` mutant is proved unreachable under lane resets of two
-  edges or more (`tests/entry_live.sby`), and `make check-proofs` runs both
-  proofs among the own checks.
+  edges or more (`tests/entry_live.sby`), the range read-back is proved
+  against the words written (`tests/range_readback.sby`), and `make
+  check-proofs` runs the three proofs among the own checks.
 - Revision B's constraints read revision A's and change only its budgets,
   the Vt share check runs on revision B in `make signoff`, and
   `doc/plan.rst` gives the recovered size (97,575 cells against the first
@@ -246,7 +247,10 @@ Open (each in `tb/pending` where it is an item of a check):
   2,925 cells (`runs/psr_lane_route_time.rst`). Neither was taken further.
 - Mutants 28 of the lane's and 25 and 28 of the top's function sign-off
   survive in the range read-back's AND-OR; the locked bench never reads
-  those bits at the other value (`tb/pending`, `runs/rtl_freeze.rst`).
+  those bits at the other value (`tb/pending`, `runs/rtl_freeze.rst`). The
+  read-back is proved against the words written (`tests/range_readback.sby`),
+  and that proof fails on each of the three, but the function sign-off
+  judges mutants by the bench alone.
 - `!pending` stuck at 1 in the lane's accept survives too and is proved
   unreachable from the top's ports (`tests/one_command.sby`). The
   `entry_live` proof leaves out the first cycles after power-up, before the
