@@ -371,13 +371,13 @@ page.
      - 0 (router and sign-off drc)
      - 1,455 (revision B top)
      - *Third run* in ``make_signoff.rst``; ``psr_top_revb.rst``, *Release 1.1*
-   * - Release 1.1: the release run, one make signoff from an empty build on a clone of afa2e02 (93b2696 from its second part), not finished
+   * - Release 1.1: the release run, one make signoff from an empty build on a clone of afa2e02 (93b2696 from its second part, c56ce58 from its third), 8 h 39 min in three parts
      - both
-     - every build stage of both levels and revisions, databases equal to the working build's; lane sign-off PASS psr_lane, OPEN psr_lane_revb (tool rows); the top's sign-off runs and the own checks not yet run
+     - every build stage of both levels and revisions, databases equal to the working build's; sign-off PASS psr_lane and psr_top, OPEN psr_lane_revb (tool rows) and psr_top_revb (levels), lock passing in each; every own check passes; runs/signoff.csv unchanged
      - revision B top +20.5 (its ECO round's end)
      - –
      - revision B top +7.0 (FF, its ECO round's end)
      - 0
-     - 0 (router)
+     - 0 (router and sign-off drc)
      - –
      - *Release 1.1, the release run* in ``make_signoff.rst``

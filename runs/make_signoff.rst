@@ -551,11 +551,108 @@ clean at its fifth attempt::
    eco: end fast setup 151.2 ps, hold 7.0 ps
 
 At 00:20, 5 h 24 min after the second part started, the command was
-writing the top's revision B reports and views; the top's two sign-off runs and the own
-checks, about 1 h 40 min in the working build, were still to come. The
-end of the session stops it there. Every build stage of both levels and
-both revisions is now kept by its content stamp, so the same command in the
-same checkout goes on from the top's revision B views: the four sign-off
-runs (each is always run again) and the own checks. The release run's
-verdicts, its ``runs/signoff.csv`` and its whole time are recorded when that
-third part ends.
+writing the top's revision B reports and views, and the end of the session
+stopped it there. Every build stage of both levels and both revisions was
+then kept by its content stamp.
+
+Third part
+~~~~~~~~~~
+
+The checkout was brought to commit c56ce58, which changes only this record,
+and the same command started again at 00:37, with an empty HOME and nothing
+else running but two read-back proofs of about 90 s each at 01:55 to 01:59
+(``runs/rtl_freeze.rst``, *Read-back proved*). Times by part, from the log
+and the files' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+   * - top revision B reports and views
+     - 11 min
+   * - lane sign-off runs, the first beside the top's views: psr_lane, then
+       psr_lane_revb
+     - 32 min, 26 min
+   * - top sign-off runs, psr_top and psr_top_revb side by side
+     - 1 h 33 min (drc 5,589 and 5,610 s, mutants 2,815 and 2,891 s)
+   * - own checks of both revisions
+     - 26 min
+   * - third part in all
+     - 2 h 57 min
+
+The top's two runs took 23 min longer than in the working build's third
+run, where drc took 3,634 and 3,690 s and mutants 1,380 and 1,490 s on the
+same databases. We found no cause on the machine; the two proofs ran for
+less than 4 min of it.
+
+The four sign-off runs gave::
+
+   SIGNOFF PASS psr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN psr_lane_revb (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS psr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN psr_top_revb (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+   make signoff: lane sign-off 2, top build 0, top sign-off 2, checks 0 (0 is a pass)
+
+Each compared the locked limits and bench this time (``lock`` passed in all
+four), and each verdict is the working build's. The lane's revision B run
+stops on its two tool rows, and the top's on ``levels``, which reads it.
+The own checks of both revisions passed::
+
+   FOUR-STATE PASS
+   IR SUM PASS
+   IR SUM PASS
+   SBY  3:09:11 [build/checks/proofs/one_command_lane0] DONE (PASS, rc=0)
+   SBY  3:09:33 [build/checks/proofs/one_command_lane1] DONE (PASS, rc=0)
+   SBY  3:10:03 [build/checks/proofs/one_command_lane2] DONE (PASS, rc=0)
+   SBY  3:10:29 [build/checks/proofs/one_command_lane3] DONE (PASS, rc=0)
+   SBY  3:12:20 [build/checks/proofs/entry_live] DONE (PASS, rc=0)
+   FLOORPLAN PASS
+   SCAN SHIFT PASS: 4 of 4 chains shift 2257 bits through, at a 10.0 ns period
+   FLOORPLAN PASS
+   ECO LIMITS PASS
+   REVB UNCHANGED PASS
+   SCAN SHIFT PASS: 4 of 4 chains shift 2257 bits through, at a 10.0 ns period
+   VT SHARE PASS
+   FLOORPLAN PASS
+   FLAT TIMING PASS
+   VT SHARE PASS revision B
+   FLAT TIMING PASS
+   ECO LIMITS PASS
+   FLOORPLAN PASS
+   SCAN SHIFT PASS: 19 of 19 chains shift 2257 bits through, at a 10.0 ns period
+   SCAN SHIFT PASS: 19 of 19 chains shift 2257 bits through, at a 10.0 ns period
+
+The top's revision B ECO limits gave 159 added and 10 moved, 169 of 9,415
+instances (1.80%), as in the working build. With ``--record`` the four runs
+left ``runs/signoff.csv`` of the clone unchanged, so it equals the committed
+one. The proof of the range read-back came after commit c56ce58 and was not
+part of this run.
+
+Whole run
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+   * - first: lane synthesis to global route, then stopped in the lane's
+       detailed route by the end of the session
+     - 18 min of kept work
+   * - second: from the lane's global route through the top's revision B
+       round
+     - 5 h 24 min
+   * - third: the top's revision B views, the four sign-off runs and the
+       own checks
+     - 2 h 57 min
+   * - in all, without the lost detailed route of the first part
+     - 8 h 39 min
+
+Release 1.0's release run took 3 h 32 min. Most of the difference is the
+lane's detailed route (2 h 58 min against about 55 min), which the range
+entries' spread doubled (``runs/psr_lane_route_time.rst``), and the top's
+sign-off runs. So release 1.1 builds and signs off from an empty build with
+one command, with the verdicts of the working build, in about 8 h 40 min on
+this machine, more than one working session, which is why it ran in three
+parts, each resumed by its content stamps.

@@ -26,11 +26,11 @@ both revisions passes. Revision B is built at both levels but not signed
 off: the lane's run ends SIGNOFF OPEN on two tool rows (its round changes
 nothing, and signoff's `frozen` can't judge an unchanged database), and the
 top's run ends SIGNOFF OPEN with every check passing but `levels`, which
-reads the lane's open run (`tb/pending`). The release run from an empty
-build is not finished: it has built every stage of both levels and both
-revisions, each database equal to the working build's, and its top sign-off
-runs and own checks are still to run. Release 1.0 stays signed off at both levels of both
-revisions (tag v1.0, `runs/make_signoff.rst`, *Release 1.0*).**
+reads the lane's open run (`tb/pending`). The release run, one `make
+signoff` from an empty build on a clean clone, gave the same verdicts and
+databases, with every own check passing, in 8 h 39 min. Release 1.0 stays
+signed off at both levels of both revisions (tag v1.0,
+`runs/make_signoff.rst`, *Release 1.0*).**
 
 Release 1.1 recovers area without touching function, ports or outline: the
 scan chains are ordered along the built clock tree at both levels, the
@@ -40,9 +40,11 @@ copy of the core logic reset register, a Vt-swap ECO round on the lane's
 routed database closes its last setup path, and one on the top's puts lane
 1's clock buffer on SLVT. Its figures come from the working build's `make
 signoff` at commit e8bd7e6, which gave revision A the same figures as at
-commit 4594fb2 (`runs/make_signoff.rst`, *Release 1.1, the working build*);
-the release run from an empty build is not finished (*Release 1.1, the
-release run*).
+commit 4594fb2 (`runs/make_signoff.rst`, *Release 1.1, the working build*).
+The release run from an empty build, on a clone of afa2e02 resumed at
+93b2696 and c56ce58, whose later commits change only records, made every
+routed and final database with the working build's SHA-1 and gave the same
+four verdicts (*Release 1.1, the release run*).
 
 ## Targets and measured results
 
@@ -102,7 +104,7 @@ means that every pin it reaches is a scan input.
 | Flat clock insertion and skew at SS | 557.4 and 54.8 ps | 591.9 and 54.6 ps |
 | Lane signal wire, clock skew, clock slew | 241,470 um, 30.1 ps, 24.9 ps | 278,244 um, 43.4 ps, 45.3 ps |
 | Lane detailed route, 8 threads | 1 h 41 min | 3 h 01 min |
-| Release run from an empty build | 5 h 28 min (from the lane's built clock tree) | not finished: 18 min to the lane's global route, then 5 h 24 min from it through the top's revision B round (lane detailed route 2 h 58 min); the top's sign-off runs and own checks to come |
+| Release run from an empty build | 3 h 32 min (`runs/make_signoff.rst`, *Release 1.0*) | 8 h 39 min in three parts (lane detailed route 2 h 58 min, top sign-off runs 1 h 33 min), PASS psr_lane and psr_top, OPEN on both revision B levels |
 
 The lane shed 3,303 hold buffers and 7.3% of its cell area, and its setup
 path closed at +16.5 ps, but its power did not fall: the read-back's one-hot
@@ -192,6 +194,12 @@ Release 1.1, in the working build's `make signoff` at commit e8bd7e6
 - psr_top_revb: SIGNOFF OPEN, 29 passed, `levels` open since it reads the
   lane's open run; `frozen` and `goals` pass (1.80% of instances added or
   moved).
+- The release run, one `make signoff NUM_CORES=8 SIGNOFF_OPTIONS=--record`
+  from an empty build on a clone, gave the same four verdicts, with `lock`
+  passing in each, every own check passing, and a `runs/signoff.csv` equal
+  to the committed one (`runs/make_signoff.rst`, *Release 1.1, the release
+  run*). The read-back proof, added after it at commit 369ec60, passed in
+  `make check-proofs` on the working build.
 
 Done in release 1.1:
 - Scan chains ordered along the built clock tree at both levels
@@ -226,14 +234,12 @@ Done in release 1.1:
   estimate of 110,000).
 
 Open (each in `tb/pending` where it is an item of a check):
-- Release 1.1's release run, one `make signoff` from an empty build, is
-  not finished. On a clone of afa2e02 it has built every stage of both
-  levels and both revisions, each routed and final database equal to the
-  working build's (SHA-1), and the lane's runs gave SIGNOFF PASS psr_lane
-  and SIGNOFF OPEN psr_lane_revb as in the working build; the top's two
-  sign-off runs and the own checks are still to run (`runs/make_signoff.rst`,
-  *Release 1.1, the release run*). It needs about 7 h in all on this
-  machine, so it has run in parts, each resumed by its content stamps.
+- Release 1.1's release run took 8 h 39 min, against release 1.0's
+  3 h 32 min, mostly in the lane's detailed route and the top's sign-off
+  runs, so it ran in three parts, each resumed by its content stamps
+  (`runs/make_signoff.rst`, *Release 1.1, the release run*). The top's
+  sign-off runs took 23 min longer than in the working build on the same
+  databases, for no cause that we found.
 - The lane's revision B sign-off ends SIGNOFF OPEN: its round changes
   nothing, so its database equals revision A's and signoff's `frozen`
   check stops on it ("frozen.start is the final layout itself"), and
