@@ -80,7 +80,7 @@ section and in `runs/make_signoff.rst`, *Release 1.0*.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
-commit a289a7d, in 16 min 56 s with an empty HOME, on a quiet machine.
+commit abcefef, in 17 min 48 s with an empty HOME, on a quiet machine.
 
 ## Release 1.0 against 1.1
 
