@@ -70,6 +70,7 @@ check-faults: $(check_lane_database) $(check_top_database)
 	tests/one_command_fault.sh $(CHECKS)/one_command_fault
 	tests/entry_live_fault.sh $(CHECKS)/entry_live_fault
 	tests/range_readback_fault.sh $(CHECKS)/range_readback_fault
+	tests/lane_scan_ends_fault.sh $(psr_lane_results)/4_cts.odb $(CHECKS)/lane_scan_ends_fault
 
 # Revision B
 # The ECO writes each level's revision B database beside its revision A

@@ -6,7 +6,14 @@ source flow/lib/clock_tree.tcl
 # chains. Placement stitched them by location, and the repair below would
 # otherwise buffer most scan inputs against the skew between leaves
 # (runs/psr_lane_restitch.rst).
+# Each chain's scan_out branch first gets a buffer of its own at the chain's
+# end flop (separate_scan_outs), as at the top, so that the walk moves the
+# chain's end without any functional load that placement's repair hung on the
+# port's repeaters. The step stops if any signal input is left without a
+# driver once the SRAM clocks are attached again (check_driven_inputs).
 source flow/lib/clock_scan_order.tcl
+source flow/lib/clock_scan_ends.tcl
+separate_scan_outs {0 1 2 3} BUFx2_ASAP7_75t_L
 scan_order_along_tree {core_clk {0 1 2 3}}
 
 # SRAM clocks
@@ -16,6 +23,9 @@ scan_order_along_tree {core_clk {0 1 2 3}}
 # paths the time. Hanging the SRAMs straight on the leaf nets instead put
 # 110 fF on some of them and their registers 150 ps late.
 attach_macro_clocks 3 BUFx12_ASAP7_75t_L
+
+# Every signal input driven, once the SRAM clock pins are on the tree again
+check_driven_inputs
 
 # Port budgets against the built tree
 # The port delays read so far count from an ideal clock. We drop them and read

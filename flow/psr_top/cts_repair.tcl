@@ -40,6 +40,7 @@ report_clock_balance
 # without the functional loads that placement's repair hung on the port's
 # repeaters.
 source flow/lib/clock_scan_order.tcl
+source flow/lib/clock_scan_ends.tcl
 source flow/psr_top/cts_scan_ends.tcl
 separate_scan_outs {16 17 18} BUFx2_ASAP7_75t_L
 scan_order_along_tree {core_clk {16 17} cfg_clk {18}}

@@ -4,9 +4,12 @@
 // hit wins and a one-hot mux gives its algorithm, its overflow bit and the low
 // ten bits of start minus base, so that the index is a 10-bit add. A write to
 // an entry between a lookup's compare and its select marks that lookup racing.
-// A read-back registers its one-hot entry select a cycle ahead of the data.
+// A read-back registers its one-hot entry select a cycle ahead of the data
+// and ORs the selected entry's word in groups of neighbouring entries.
 module psr_range_table #(
-  parameter int RANGE_ENTRIES = 32
+  parameter int RANGE_ENTRIES = 32,
+  // Entries a read-back group ORs before the response
+  parameter int READ_GROUP = 8
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -176,28 +179,53 @@ module psr_range_table #(
     end
   end
 
-  always_comb begin
-    logic        read_valid;
-    logic [19:0] read_base;
-    logic [19:0] read_limit;
-    logic [1:0]  read_algorithm;
-    logic [9:0]  read_offset;
-    logic [9:0]  read_start;
+  // The read-back's AND-OR runs in groups of READ_GROUP neighbouring entries,
+  // each group a module that synthesis keeps, and the group words are ORed at
+  // the response. A flat AND-OR let synthesis pair each entry with different
+  // entries in each bit's OR tree, and the placer spread each entry's
+  // registers over those trees.
+  localparam int READ_GROUPS = (RANGE_ENTRIES + READ_GROUP - 1) / READ_GROUP;
+  localparam int READ_WIDTH = 53;
 
-    read_valid = 1'b0;
-    read_base = '0;
-    read_limit = '0;
-    read_algorithm = '0;
-    read_offset = '0;
-    for (int i = 0; i < RANGE_ENTRIES; i++) begin
-      read_valid = read_valid | (read_select[i] & entry_valid[i]);
-      read_base = read_base | ({20{read_select[i]}} & entry_base[i]);
-      read_limit = read_limit | ({20{read_select[i]}} & entry_limit[i]);
-      read_algorithm = read_algorithm | ({2{read_select[i]}} & entry_algorithm[i]);
-      read_offset = read_offset | ({10{read_select[i]}} & entry_offset[i]);
+  logic [READ_GROUPS-1:0][READ_WIDTH-1:0] group_word;
+
+  for (genvar g = 0; g < READ_GROUPS; g++) begin : g_read_group
+    logic [READ_GROUP-1:0]                 select_n;
+    logic [READ_GROUP-1:0][READ_WIDTH-1:0] word_n;
+
+    for (genvar k = 0; k < READ_GROUP; k++) begin : g_member
+      if (g * READ_GROUP + k < RANGE_ENTRIES) begin : g_used
+        assign select_n[k] = ~read_select[g * READ_GROUP + k];
+        assign word_n[k] = ~{entry_valid[g * READ_GROUP + k], entry_algorithm[g * READ_GROUP + k],
+                             entry_offset[g * READ_GROUP + k], entry_limit[g * READ_GROUP + k],
+                             entry_base[g * READ_GROUP + k]};
+      end else begin : g_unused
+        assign select_n[k] = 1'b1;
+        assign word_n[k] = '1;
+      end
     end
-    read_start = read_offset + read_base[9:0];
-    read_data = {read_valid, 11'b0, read_algorithm, read_start, read_limit, read_base};
+
+    psr_range_readback_group #(
+      .ENTRIES (READ_GROUP),
+      .WIDTH   (READ_WIDTH)
+    ) u_group (
+      .select_n   (select_n),
+      .word_n     (word_n),
+      .group_word (group_word[g])
+    );
+  end
+
+  always_comb begin
+    logic [READ_WIDTH-1:0] read_word;
+    logic [9:0]            read_start;
+
+    read_word = '0;
+    for (int g = 0; g < READ_GROUPS; g++) begin
+      read_word = read_word | group_word[g];
+    end
+    // read_word: valid, algorithm, offset, limit, base
+    read_start = read_word[49:40] + read_word[9:0];
+    read_data = {read_word[52], 11'b0, read_word[51:50], read_start, read_word[39:20], read_word[19:0]};
   end
 
 endmodule

@@ -15,7 +15,7 @@ if odb.read_db(db, os.environ["DB"]) is None:
 block = db.getChip().getBlock()
 boxes = {}
 for inst in block.getInsts():
-    match = re.match(r"u_range_table\.g_entry\\\[(\d+)\\\]\.", inst.getName())
+    match = re.match(r"u_range_table[./]g_entry\\\[(\d+)\\\]\.", inst.getName())
     if not match or not inst.getMaster().isSequential():
         continue
     x, y = inst.getLocation()
