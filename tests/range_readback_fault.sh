@@ -1,6 +1,8 @@
 #!/bin/sh
-# Plants each mutant that survives the bench in the range read-back's AND-OR,
-# in a copy of the range table, and expects the read-back proof to fail.
+# Plants faults in the range read-back's one-hot mux, in a copy of the range
+# table or of its group module, and expects the read-back proof to fail on
+# each. The first three are faults of the kinds that survived the bench in
+# release 1.1's flat read-back, written for the grouped read-back.
 # Usage: tests/range_readback_fault.sh WORK_DIR
 set -u
 work=$1
@@ -11,14 +13,15 @@ missed=0
 plant() {
   name=$1
   edit=$2
+  file=${3:-rtl/lane/psr_range_table.sv}
   rm -rf "$work/$name"
   mkdir -p "$work/$name/tests"
   cp -r rtl "$work/$name/rtl"
   cp -r tests/cases "$work/$name/tests/cases"
   cp tests/range_readback.sby "$work/$name/tests/"
-  sed -i "$edit" "$work/$name/rtl/lane/psr_range_table.sv"
-  if cmp -s rtl/lane/psr_range_table.sv "$work/$name/rtl/lane/psr_range_table.sv"; then
-    echo "MISSED: $name was not planted in psr_range_table.sv"
+  sed -i "$edit" "$work/$name/$file"
+  if cmp -s "$file" "$work/$name/$file"; then
+    echo "MISSED: $name was not planted in $file"
     missed=1
     return
   fi
@@ -35,13 +38,16 @@ plant() {
   fi
 }
 
-# Bit 18 of an entry's base term stuck at 0
-plant base_bit18 's/({20{read_select\[i\]}} & entry_base\[i\])/({20{read_select[i]}} \& entry_base[i] \& ~20'"'"'h40000)/'
+# Bit 18 of every entry's base stuck at 0 in the read-back's words
+plant base_bit18 's/                             entry_base\[g \* READ_GROUP + k\]};/                             entry_base[g * READ_GROUP + k] \& ~20'"'"'h40000};/'
 
-# An entry's valid term stuck at 0
-plant valid_term 's/read_valid | (read_select\[i\] & entry_valid\[i\])/read_valid | 1'"'"'b0/'
+# Every entry's valid bit stuck at 0 in the read-back's words
+plant valid_term 's/assign word_n\[k\] = ~{entry_valid\[g \* READ_GROUP + k\],/assign word_n[k] = ~{1'"'"'b0,/'
 
-# Entry 17's select inverted in bit 6 of the offset term
-plant offset_select17 's/({10{read_select\[i\]}} & entry_offset\[i\])/(({10{read_select[i]}} \& entry_offset[i]) ^ (i == 17 ? 10'"'"'h040 \& entry_offset[i] : 10'"'"'h000))/'
+# Bit 6 of entry 17's offset inverted in the read-back's words
+plant offset_bit6_entry17 's/entry_offset\[g \* READ_GROUP + k\], entry_limit/entry_offset[g * READ_GROUP + k] ^ (g * READ_GROUP + k == 17 ? 10'"'"'h040 : 10'"'"'h000), entry_limit/'
+
+# The fourth entry of every group left out of its group's OR
+plant group_member3 's/      none_n = none_n \& ({WIDTH{select_n\[i\]}} | word_n\[i\]);/      none_n = i == 3 ? none_n : none_n \& ({WIDTH{select_n[i]}} | word_n[i]);/' rtl/lane/psr_range_readback_group.sv
 
 exit $missed
