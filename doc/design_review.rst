@@ -232,7 +232,8 @@ held unchanged for this release, so no row adds a bench case.
      - The function sign-off runs named in ``runs/rtl_freeze.rst``, section
        *Release 1.1*, and ``make check-proofs``, whose read-back proof
        (``tests/range_readback.sby``) fails on each of the three survivors
-       of the read-back.
+       of the read-back (in release 1.2, on faults of the same kinds written
+       for the grouped read-back, ``tests/range_readback_fault.sh``).
    * - R1.1-4
      - With about 450 fewer hold buffers the top has fewer instances, so the
        same revision B edit is a larger share of the 2% late-change limit,
@@ -277,7 +278,73 @@ not by the review:
      - At the top, each chain's ``scan_out`` branch gets its own buffer at
        the end flop before the walk, the turn no longer cuts the old end's
        branch, and the hook stops on any undriven signal input
-       (commit f522f19). The lane's placement puts no functional load on
-       those branches; a lane built again needs the same step.
+       (commit f522f19). Release 1.2 gives the lane's clock tree step the
+       same buffer and check (``flow/lib/clock_scan_ends.tcl``).
      - The sign-off's ``structure`` and ``equiv`` checks of both levels;
-       ``runs/psr_top_scan_order.rst``, *A defect of the step*.
+       ``runs/psr_top_scan_order.rst``, *A defect of the step*; for the
+       lane, ``tests/lane_scan_ends_fault.sh``, whose planted undriven input
+       stops the step.
+
+Release 1.2
+-----------
+
+Release 1.2 brings the range entries back together at their cause, the
+read-back's structure, and keeps release 1.1's savings. The plan for it was
+reviewed against release 1.1's run records, and five findings were kept. The
+bench of release 1.0 is still held unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1.2-1
+     - The SLVT edit on lane 1's clock buffer would break revision B's
+       frozen clock tree, and without it revision A would read over 595 ps
+       of flat insertion.
+     - high as reported; not a fault
+     - None needed: the edit was part of revision A's ECO round on the
+       routed top, so revision B started from a database that held it and
+       touched no clock cell. Release 1.2 drops the edit
+       (``flow/psr_top/rules.mk``), reads the flat insertion on revision A's
+       final database, and a clock cell that needs another Vt gets it in the
+       clock tree step, not in an ECO round.
+     - The flat timing check on revision A's final databases and the
+       sign-off's ``frozen`` check of revision B.
+   * - R1.2-2
+     - The route-time fix alone would leave the release run near 6 h, since
+       the lane's detailed route explains only part of release 1.1's growth.
+     - medium
+     - The release run's record gives its time by stage against release
+       1.1's, names the stages that grew (the top's two sign-off runs side
+       by side, the top's revision B round, the lane's sign-off runs done
+       twice across parts) and why; the lane's route is held to 1 h 30 min
+       at 8 threads with its CPU time, since wall times differ between
+       machines.
+     - The release run's record in ``runs/make_signoff.rst``.
+   * - R1.2-3
+     - A variant that costs the range compare 11 ps would pass every other
+       row and fail only at routed sign-off, two hours later.
+     - medium
+     - Every variant that reached global route has its compare slack read
+       there at SS, and a variant below release 1.1's +10.9 ps is rejected
+       before a detailed route.
+     - ``runs/psr_lane_variants.rst`` (the chosen variant: +38.6 ps).
+   * - R1.2-4
+     - The power target of 78.48 mW was stricter than the wire target:
+       250,000 um of wire gives about 78.53 mW at release 1.1's slope.
+     - low
+     - The target is at most 78.55 mW, derived from the wire target.
+     - The lane sign-off's power figure at the workload.
+   * - R1.2-5
+     - Hold-buffer targets of 1,000 a lane and more at the top could not see
+       a variant that gives back 415 buffers.
+     - low
+     - At most 650 for the lane and 100 for the top's scan inputs, release
+       1.1's figures with room for run-to-run spread.
+     - ``scripts/probes/hold_targets.tcl`` on the final databases, in the
+       lane's and the top's build records.

@@ -189,6 +189,23 @@ cycle later by the select. A write between the two reads is caught by the
 range write race rule (*Navarrete-PSR interface*, section Where requests
 meet).
 
+A range read-back takes two cycles after the command register loads the
+address. The first decodes the address into a one-hot entry select and
+registers it. In the second, the selected entry's word passes a one-hot mux,
+the 10-bit start add and the response select. The mux runs in six groups of
+eight neighbouring entries, each group a module of its own
+(``psr_range_readback_group``) that the lane's synthesis keeps, and the six
+group words are ORed at the response register. Written flat, the mux let
+synthesis pair each entry with different entries in each of the 53 bits' OR
+trees, and the placer spread each entry's 75 registers toward those trees; in
+groups, the first levels of every bit's tree take the same neighbours. The
+group takes the words and the selects inverted, as the library's scan flops
+give them, so that no inverter stands at its edge. At global placement an
+entry's registers span 84.2 um of half-perimeter on average, against 113.6 um
+with the flat mux (``runs/psr_lane_variants.rst``). No placement region is
+used for the range table: it is about four fifths of the lane's cell area, so
+a region sized at the lane's utilization covers nearly the whole spine.
+
 The SID address has no register of its own. A separate one would have put the
 result register at edge 11, using the whole budget and leaving no cycle for
 revision B (finding R1 of *Navarrete-PSR design review*). The SID macro

@@ -125,3 +125,40 @@ proc attach_macro_clocks { depth buffer_master } {
     incr index
   }
 }
+
+# feed_gate_nearer_root INST DEPTH: move the clock pin of clock gate INST from
+# its leaf of the ungated tree to the nearest net DEPTH stages below the
+# tree's root (the net of the core_clk port), so that the registers behind
+# the gate are clocked about one stage earlier
+proc feed_gate_nearer_root { inst_name depth } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    error "feed_gate_nearer_root: no $inst_name"
+  }
+  set clk [$inst findITerm CLK]
+  set leaf [$clk getNet]
+  if { $leaf == "NULL" } {
+    error "feed_gate_nearer_root: $inst_name/CLK is on no net"
+  }
+  lassign [$clk getAvgXY] found x y
+  if { !$found } {
+    error "feed_gate_nearer_root: $inst_name/CLK has no shape"
+  }
+  set best ""
+  foreach net [tree_nets_at_depth [[$block findBTerm core_clk] getNet] $depth] {
+    lassign [driver_location $net] nx ny
+    set distance [expr { abs($nx - $x) + abs($ny - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    error "feed_gate_nearer_root: the core_clk tree has no net $depth stages down"
+  }
+  $clk disconnect
+  $clk connect $best
+  puts [format "feed_gate_nearer_root: %s from %s to %s, %.1f um from its driver" \
+    $inst_name [$leaf getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}

@@ -24,6 +24,17 @@ scan_order_along_tree {core_clk {0 1 2 3}}
 # 110 fF on some of them and their registers 150 ps late.
 attach_macro_clocks 3 BUFx12_ASAP7_75t_L
 
+# Command register's clock
+# The configuration inputs' hold is timed against the register nearest the
+# mean clock arrival, a range entry's, and the command register that captures
+# them sits behind its gate at the end of a leaf. With the range entries'
+# gated trees shorter in release 1.2, that register ended 25.8 ps after the
+# reference at FF, and the repair put about four buffers on each of the 64
+# data inputs. The gate is fed one stage nearer the root instead: 529 hold
+# buffers in all against 681 in a trial on the same placement, with the same
+# setup slack after repair (runs/psr_lane_12.rst).
+feed_gate_nearer_root u_config.u_command_gate.u_icg 2
+
 # Every signal input driven, once the SRAM clock pins are on the tree again
 check_driven_inputs
 
