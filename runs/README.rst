@@ -381,3 +381,23 @@ page.
      - 0 (router and sign-off drc)
      - –
      - *Release 1.1, the release run* in ``make_signoff.rst``
+   * - Release 1.2: lane variants G4, G8, G16, G8n, G8s and a range table region, each from synthesis at 4 threads in a checkout of its own
+     - lane
+     - global placement (G4), clock tree (G8), global route (G16, G8n, G8s); detailed placement failed (region)
+     - G8n +37.8 at global route, G16 +14.1
+     - –
+     - –
+     - 0 (G16, G8n, G8s)
+     - –
+     - –
+     - ``psr_lane_variants.rst``
+   * - Release 1.2: lane rebuilt from synthesis on G8n, commit 952c4b0
+     - lane
+     - global route; detailed route running
+     - +37.7 at global route
+     - –
+     - –
+     - 0
+     - –
+     - –
+     - ``psr_lane_12.rst``
