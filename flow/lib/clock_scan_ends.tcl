@@ -10,11 +10,16 @@
 # that branch, from the first repeater on, to the new end flop, and its
 # functional loads would move with it. Once the port's buffer is fed by its
 # own net, the repeaters stay with the flop's functional loads, and the chain
-# end moves alone.
+# end moves alone. The buffer and its net take different names, since an
+# instance and a net of one name cannot both stand in the final netlist.
 proc separate_scan_outs { chains buffer_master } {
   set block [ord::get_db_block]
   set ::buffer_names [buffer_masters]
   foreach chain $chains {
+    if { [$block findInst scan_out_branch_buffer_$chain] != "NULL" } {
+      puts "scan_ends: chain $chain's scan_out branch is already on its own buffer"
+      continue
+    }
     set tail [chain_tail scan_out\[$chain\]]
     set end_net [$tail getNet]
     set end [[driver_iterm $end_net] getInst]
@@ -30,7 +35,7 @@ proc separate_scan_outs { chains buffer_master } {
         incr shared
       }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] scan_out_branch_$chain]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] scan_out_branch_buffer_$chain]
     set branch [odb::dbNet_create $block scan_out_branch_$chain]
     [$buffer findITerm A] connect $end_net
     [$buffer findITerm Y] connect $branch
