@@ -210,7 +210,7 @@ psr_lane_floorplan_inputs = flow/psr_lane/floorplan.mk $(sort $(wildcard flow/ps
 psr_lane_place_inputs = flow/psr_lane/place.mk $(sort $(wildcard flow/psr_lane/place_*.tcl))
 psr_lane_cts_inputs = flow/psr_lane/cts.mk $(sort $(wildcard flow/psr_lane/cts_*.tcl))
 psr_lane_route_inputs = flow/psr_lane/route.mk $(sort $(wildcard flow/psr_lane/route_*.tcl))
-psr_lane_eco_edits = flow/psr_lane/eco_setup.tcl
+psr_lane_eco_edits = flow/psr_lane/eco_hold.tcl flow/psr_lane/eco_setup.tcl
 $(eval $(call level,psr_lane))
 $(eval $(call backend,psr_lane))
 

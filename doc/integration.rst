@@ -240,7 +240,10 @@ gated clock runs during shift.
 The scan shift simulation of the routed top with its lanes flat shifts 2,233
 bits through each of the 19 chains at 10 ns (*Own checks on the signed-off
 revision A*). The revision B ECO adds no flop, so the chains stay as they
-are.
+are. Release 1.2 keeps every lane's 4,387 flops (the lane sign-off's register
+count, ``runs/psr_lane_12.rst``), so the lane's chains keep these lengths;
+each lane chain's ``scan_out`` now leaves its end flop through a buffer of
+its own or straight into its port's buffer.
 
 Power
 -----

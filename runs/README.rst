@@ -391,13 +391,23 @@ page.
      - –
      - –
      - ``psr_lane_variants.rst``
-   * - Release 1.2: lane rebuilt from synthesis on G8n, commit 952c4b0
+   * - Release 1.2: lane rebuilt from synthesis on G8n, commit 952c4b0 (picture ``psr_lane_12_routed.png``)
      - lane
-     - global route; detailed route running
-     - +37.7 at global route
-     - –
-     - –
+     - sign-off (FAIL: an instance and a net of one name in the netlist, fixed at a94c845; 20 checks passed)
+     - +44.0
      - 0
-     - –
-     - –
+     - +4.9 (FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 3,664
      - ``psr_lane_12.rst``
+   * - Release 1.2: trial ECO round with the lane's hold repair, on that lane's routed database
+     - lane
+     - ECO round (three routing attempts, clean)
+     - +45.0
+     - –
+     - +8.3 (FF)
+     - –
+     - 0 (the round's checker)
+     - –
+     - ``psr_lane_12.rst``, *The hold repair in the lane's ECO round*

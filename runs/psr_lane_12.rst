@@ -127,4 +127,145 @@ buffers, 9 of them at SRAM pins. The rebuild's stage gave the same lines.
 Detailed route and after
 ------------------------
 
-Not yet finished when this record was written.
+The detailed route ran at 8 threads with two probes of 2 threads beside it
+for its first minutes, so the machine was not quite quiet. From
+``5_2_route.log`` (violations after each iteration; the router's own CPU and
+wall time, ``DRT-0267``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Release 1.0: violations, CPU, wall
+     - Release 1.1: violations, CPU, wall
+     - Release 1.2: violations, CPU, wall
+   * - 0
+     - 9,610, 2 h 38, 20 min
+     - 11,571, 3 h 33, 27 min
+     - 8,947, 2 h 40, 21 min
+   * - 1
+     - 1,501, 3 h 46, 29 min
+     - 2,151, 5 h 56, 45 min
+     - 1,337, 3 h 39, 28 min
+   * - 2
+     - 1,064, 3 h 12, 25 min
+     - 1,796, 4 h 56, 39 min
+     - 991, 2 h 47, 22 min
+   * - 3
+     - 41, 2 h 06, 16 min
+     - 96, 3 h 25, 26 min
+     - 29, 2 h 01, 16 min
+   * - 4 to 6
+     - 6, 2, 2
+     - 3, 3, 3
+     - 7, 7, 0 (the last 1 h 02 CPU, 8 min)
+   * - whole route
+     - 12 h 24 CPU, 1 h 41 wall
+     - 20 h 31 CPU, 3 h 01 wall
+     - 12 h 14 CPU, 1 h 38 wall (1 h 41 min for the step)
+
+The route is back to release 1.0's: the same CPU time and the same wall
+time, over the target of 1 h 30 min. Release 1.0's release run routed its
+lane in about 55 min on a quiet machine; this route's quiet figure is the
+release run's to give.
+
+The routed lane has 240,516 um of signal wire (release 1.1: 278,244 um;
+target at most 250,000 um), no router or sign-off DRC violation, and its ECO
+round on the routed database changed nothing (``eco: 0 Vt swaps for
+setup``, start and end slow setup 45.0 ps). Revision B's round changed
+nothing either and wrote a database byte for byte equal to revision A's;
+under revision B's 545 ps lookup budget the worst path from the lookup pins
+keeps +173.6 ps at SS, against +269.2 ps under revision A's 450 ps
+(``scripts/probes/lookup_slack.tcl``).
+
+The lane's first sign-off run
+-----------------------------
+
+``make signoff-psr_lane-verdict NUM_CORES=8``, beside the top's trial build
+(below)::
+
+   SIGNOFF FAIL psr_lane (not signed off): 20 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check that reads the final netlist stopped on one defect of the flow::
+
+   error run: yosys exited with 1: .../layout/final.v:76993: ERROR: Cannot add cell `\scan_out_branch_0' because a signal with the same name was already created at .../layout/final.v:2144
+   fail SS: 2 of 22570 loaded nets have no or partial parasitics (unrouted or open?): scan_out_branch_3, scan_out_branch_0
+
+``separate_scan_outs`` named each new buffer and its net alike. At the top
+the chain-end turn that follows removes those buffers again, so the clash
+never reached a netlist there; in the lane it stayed. Commit a94c845 names
+the buffer ``scan_out_branch_buffer_N``. The clock tree stage run again with
+it, from the same placement in a folder of its own, has no instance that
+shares a net's name (read from its database) and gives the same lines,
+529 hold buffers among them. The lane was not routed again this session.
+
+``record`` failed on three items: power was not measured (above), and setup
+and wire differ from release 1.1's row of ``runs/signoff.csv`` (0.043968
+against 0.016516 ns, 240,516 against 278,244 um), as a rebuilt release
+does; the release run records its own row. The other 20 checks passed,
+``drc``, ``lvs``, ``routing``, ``slack``, ``electrical``, ``clocks``,
+``mutants`` among them. Its figures, against release 1.1's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2, this run
+   * - Placed cells / cell area
+     - 22,042 / 3,670.8 um2
+     - 22,083 / 3,663.7 um2
+   * - Hold buffers (``scripts/probes/hold_targets.tcl``, final database)
+     - 585
+     - 574
+   * - Setup at SS
+     - +16.5 ps
+     - +44.0 ps
+   * - Hold at SS / FF
+     - +26.0 / +8.4 ps
+     - +28.4 / +4.9 ps
+   * - Clock skew, clock slew
+     - 43.4 ps, 45.3 ps
+     - 68.4 ps, 28.3 ps
+   * - Signal wire
+     - 278,244 um
+     - 240,516 um
+   * - Power at the workload
+     - 78.70 mW
+     - not measured (the netlist defect above)
+
+Two figures need work before the release run. The lane's skew grew with
+the command register's earlier clock. And its worst hold at FF, +4.9 ps,
+runs from the command register into an SRAM's write data
+(``u_config.data[55]`` to ``u_sid_table.g_bank[5]``, ``wd_in[55]``): the
+register now launches about one stage earlier, and the SRAM's 50 ps hold
+took what the clock tree stage's 15 ps margin had left after routing. Flat
+timing at the top reads hold inside the lane 4 to 6 ps worse than the lane
+alone, so this path could miss flat at FF.
+
+The hold repair in the lane's ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/psr_lane/eco_hold.tcl`` repairs hold to 10 ps on the extracted wires
+of the routed database, ahead of the setup swaps, and the lane's revision A
+round now runs both (``psr_lane_eco_edits`` in the Makefile). A trial round
+on this build's ``5_route.odb``, in a work folder of its own at 4 threads::
+
+   eco: start fast setup 183.5 ps, hold 4.9 ps
+   [INFO RSZ-0046] Found 13 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   eco: 0 Vt swaps for setup
+   eco: checker over 4 pieces, 0 markers between touched and other nets, on 0 nets
+   eco: end slow setup 45.0 ps, hold 32.4 ps
+   eco: end fast setup 183.5 ps, hold 8.3 ps
+
+Its router needed three attempts (4 and then 1 markers between touched and
+other nets) before the checker found none. The round's final database was
+not signed off: it carries the netlist defect above.
+
+Still to run
+------------
+
+The lane again from its clock tree stage with both fixes, its revision B
+round, both sign-off runs and the own checks; the release run does all of
+them from an empty build.
