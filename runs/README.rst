@@ -411,3 +411,13 @@ page.
      - 0 (the round's checker)
      - –
      - ``psr_lane_12.rst``, *The hold repair in the lane's ECO round*
+   * - Release 1.2: top trial build on the first rebuilt lane's views, commit 952c4b0's flow
+     - top
+     - ECO round and final database; revision B round
+     - +98.7 (top)
+     - –
+     - +1.6 (FF, its ECO round's end)
+     - –
+     - –
+     - –
+     - ``psr_top_12.rst``

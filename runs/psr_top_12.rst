@@ -1,0 +1,45 @@
+Release 1.2 top, trial build on the first rebuilt lane
+======================================================
+
+The top built from synthesis in the working build on the views of the
+release 1.2 lane of ``runs/psr_lane_12.rst``, by ``LANE_SOURCE=routed make
+psr_top-final psr_top-views psr_top-revb psr_top-revb-views NUM_CORES=8``
+at commit 952c4b0's flow, beside the lane's first sign-off run. That lane
+carries the netlist defect fixed at commit a94c845, and its ECO round had no
+hold repair yet, so this top is a trial: it shows how the top meets the new
+lane, and nothing of it is signed off. The top's ECO round no longer moves
+lane 1's clock buffer to SLVT.
+
+What the stages gave
+--------------------
+
+Synthesis to the final database took 1 h 25 min from 08:04, of which the detailed route
+47 min (5 h 09 min CPU). The clock tree stage::
+
+   scan_ends: chain 16's scan_out branch leaves u_cfg_stage0.command_data\[59\]$_DFF_P_ on a buffer of its own; the port's old net had 0 other loads
+   scan_ends: chain 17's scan_out branch leaves u_cfg_stage2.command_data\[42\]$_DFF_P_ on a buffer of its own; the port's old net had 0 other loads
+   scan_ends: chain 18's end flop u_in_fifo.g_word\[0\].word\[63\]$_DFF_P_ feeds its port's buffer directly
+   scan_ends: every signal input has a driver
+   [INFO RSZ-0032] Inserted 690 hold buffers.
+
+The ECO round on the routed top (``flow/psr_top/eco_lane_hold.tcl`` only)::
+
+   eco: start slow setup 98.7 ps, hold 27.8 ps
+   eco: start fast setup 318.3 ps, hold -12.7 ps
+   eco: checker over 6 pieces, 0 markers between touched and other nets, on 0 nets
+   eco: end slow setup 98.7 ps, hold 27.8 ps
+   eco: end fast setup 318.3 ps, hold 1.6 ps
+
+Hold buffers in the final database (``scripts/probes/hold_targets.tcl``):
+835 in all against release 1.1's 600, of which 99 reach only scan inputs
+(target at most 100; release 1.1: 88), 77 lane pins and 428 other cells. No
+instance shares a net's name. The growth against release 1.1 was not traced
+in this session.
+
+Not run
+-------
+
+The top's sign-off runs and the flat timing check, which reads both levels'
+sign-off folders, so the flat clock insertion without the SLVT edit (target
+at most 570 ps) is not yet known. The top is built again on the fixed lane
+in the release run.
