@@ -33,8 +33,15 @@ The ECO round on the routed top (``flow/psr_top/eco_lane_hold.tcl`` only)::
 Hold buffers in the final database (``scripts/probes/hold_targets.tcl``):
 835 in all against release 1.1's 600, of which 99 reach only scan inputs
 (target at most 100; release 1.1: 88), 77 lane pins and 428 other cells. No
-instance shares a net's name. The growth against release 1.1 was not traced
-in this session.
+instance shares a net's name. By the pin that each buffer finally reaches
+(a probe run by hand on both final databases), the growth is behind the
+lanes' outputs: the translate stages' ``lookup_index`` and ``lookup_port``
+registers took 42 and 41 buffers against 19, and cells fed from the lanes'
+``member_*`` pins (``INVx2``, ``AO21x1`` inputs) 155 against 56, while the
+top's input ports took fewer (210 against 250). The lanes' output registers
+now launch earlier against the top's registers than in release 1.1; why, in
+the lane's new clock tree or in the top's padding of the lane clocks
+against the lane's insertion delay, was not traced in this session.
 
 Not run
 -------
