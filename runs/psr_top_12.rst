@@ -33,15 +33,17 @@ The ECO round on the routed top (``flow/psr_top/eco_lane_hold.tcl`` only)::
 Hold buffers in the final database (``scripts/probes/hold_targets.tcl``):
 835 in all against release 1.1's 600, of which 99 reach only scan inputs
 (target at most 100; release 1.1: 88), 77 lane pins and 428 other cells. No
-instance shares a net's name. By the pin that each buffer finally reaches
-(a probe run by hand on both final databases), the growth is behind the
-lanes' outputs: the translate stages' ``lookup_index`` and ``lookup_port``
-registers took 42 and 41 buffers against 19, and cells fed from the lanes'
-``member_*`` pins (``INVx2``, ``AO21x1`` inputs) 155 against 56, while the
-top's input ports took fewer (210 against 250). The lanes' output registers
-now launch earlier against the top's registers than in release 1.1; why, in
-the lane's new clock tree or in the top's padding of the lane clocks
-against the lane's insertion delay, was not traced in this session.
+instance shares a net's name. Two hand probes on both final databases
+show where the growth sits. By the pin each buffer finally reaches: the
+translate stages' ``lookup_index`` and ``lookup_port`` registers 42 and 41
+(release 1.1: 19 and fewer than 16), ``INVx2`` inputs 97 (20), ``AO21x1``
+inputs 58 (36), the top's input port buffers 210 (250). By what drives each
+buffer chain's first buffer: the lanes' ``member_index`` and
+``member_port`` pins 33 and 31 (19 and 13), flops 161 (117), ``INVx2``
+outputs 38 (fewer than 8). Part of the growth is therefore on paths out of
+the lanes; why their outputs now leave earlier against the top's
+registers, in the lane's new clock tree or in the top's padding of the lane
+clocks, was not traced in this session.
 
 Not run
 -------
