@@ -45,6 +45,42 @@ the lanes; why their outputs now leave earlier against the top's
 registers, in the lane's new clock tree or in the top's padding of the lane
 clocks, was not traced in this session.
 
+Clock insertion: an estimate, not the check
+-------------------------------------------
+
+The flat timing check needs both levels' sign-off folders, which this trial
+does not have. Two probes give an estimate instead.
+``scripts/probes/clock_spread.tcl`` reads the late clock arrival at SS over
+each lane's flops, as the flat check does. ``scripts/probes/lane_clock_pins.tcl``
+reads the late arrival at each lane's clock pin in the top, the worst over
+the loaded scenes, which is not the check's corner; only its differences
+between the two tops are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (working build)
+     - Release 1.2 trial
+   * - Lane flops, late arrival at SS: earliest, latest, spread
+     - 229.9, 276.7, 46.8 ps
+     - 208.3, 282.0, 73.6 ps
+   * - Lane clock pins in the top, lanes 0 to 3
+     - 746.3, 702.3 (lane 1's buffer on SLVT), 738.6, 752.1 ps
+     - 742.8, 751.9, 735.0, 741.5 ps
+
+Release 1.1's flat insertion, 591.9 ps at SS, was lane 3's. In the trial the
+latest lane pin is lane 1's, 0.2 ps before release 1.1's latest, and the
+lane's own latest flop is 5.3 ps later, so the flat insertion would be about
+597 ps: over the specification's 595 ps and the release's 570 ps. The
+entries' gated trees have less sink wire (30.6 against 44.7 um at the clock
+tree stage) but keep their depth, and the latest flop is still an entry's.
+The lane's earliest flop is the command register, now fed one stage nearer
+the root, which widens the lane's spread to 73.6 ps; the flat skew limit is
+100 ps. This is the main open item of the release: the insertion has to come
+down in the lane's or the top's clock tree step (a clock cell's Vt chosen
+there, not in an ECO round), and the flat check decides it.
+
 Not run
 -------
 

@@ -41,7 +41,10 @@ lane of the working build is `runs/psr_lane_12_routed.png`.
   sign-off run failed on a netlist defect of the scan-end step (an instance
   and a net of one name), fixed at commit a94c845 but not yet routed again
   (`runs/psr_lane_12.rst`). The top, both revision B rounds on the fixed
-  lane, the sign-off runs and the release run are still to run.
+  lane, the sign-off runs and the release run are still to run. Probes on
+  a trial top put the flat clock insertion near 597 ps at SS, over the
+  specification's 595 ps, so the clock trees need work before the release
+  run (`runs/psr_top_12.rst`).
 
 ## Targets and measured results
 
@@ -95,7 +98,7 @@ means that every pin it reaches is a scan input. A dash: not yet run.
 | Setup at SS, lane / top / flat | +11.03 / +38.92 / +11.03 ps | +16.52 / +101.64 / +16.52 ps | – | lane +44.0 ps routed |
 | Hold at SS / FF, lane | +33.5 / +10.45 ps | +26.0 / +8.41 ps | – | +28.4 / +4.9 ps routed; +32.4 / +8.3 ps after a trial of the new hold repair in the lane's ECO round |
 | Hold at FF, top / flat | +3.47 / +3.29 ps | +6.99 / +6.74 ps | – | – |
-| Flat clock insertion and skew at SS | 557.4 and 54.8 ps | 591.9 and 54.6 ps (with an SLVT edit on lane 1's clock buffer) | at most 570 ps, no such edit; skew at most 100 ps | – |
+| Flat clock insertion and skew at SS | 557.4 and 54.8 ps | 591.9 and 54.6 ps (with an SLVT edit on lane 1's clock buffer) | at most 570 ps, no such edit; skew at most 100 ps | not measured; about 597 ps estimated from probes on the top trial, and the lane's own flops spread 73.6 ps (`runs/psr_top_12.rst`) |
 | Range entry half-perimeter after global placement | 77.9 um | 113.6 um | at most 85 um | 84.2 um |
 | Range compare / read-back slack at global route, SS | – | +10.9 / +45.9 ps | at least +10.9 / more than +35 ps | +37.7 / +57.1 ps |
 | Lane signal wire, routed | 241,470 um | 278,244 um | at most 250,000 um | 240,516 um |
