@@ -413,7 +413,7 @@ page.
      - ``psr_lane_12.rst``, *The hold repair in the lane's ECO round*
    * - Release 1.2: top trial build on the first rebuilt lane's views, commit 952c4b0's flow
      - top
-     - ECO round and final database; revision B round
+     - ECO round and final database; revision B round stopped by its own check (an untouched net rewired; 1.93% added or moved)
      - +98.7 (top)
      - –
      - +1.6 (FF, its ECO round's end)

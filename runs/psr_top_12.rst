@@ -45,6 +45,27 @@ the lanes; why their outputs now leave earlier against the top's
 registers, in the lane's new clock tree or in the top's padding of the lane
 clocks, was not traced in this session.
 
+Revision B round
+----------------
+
+The top's revision B round on this trial's final database
+(``flow/psr_top/eco_revb.tcl`` and ``eco_lane_hold.tcl``) routed clean at
+its second attempt, and then its own check stopped it::
+
+   eco: start fast setup 292.4 ps, hold 1.6 ps
+   eco: checker over 3 pieces, 0 markers between touched and other nets, on 0 nets
+   cells_added 176
+   cells_moved 10
+   cells_start 9622
+   added_or_moved_pct 1.93
+   nets_altered_untouched 1
+   Error: eco_retry.tcl, 44 eco: 1 untouched nets have other wires than before (build/psr_top/reports/asap7/psr_top/revb/6_1_fill.rpt)
+
+So the round added or moved 1.93% of the top's instances, against a limit
+of 2% (release 1.1: 1.80%), and one net that the round did not touch came
+out with other wires. The round's check is what should stop it; why that net
+moved was not read in this session.
+
 Clock insertion: an estimate, not the check
 -------------------------------------------
 
