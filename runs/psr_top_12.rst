@@ -63,7 +63,7 @@ its second attempt, and then its own check stopped it::
 
 So the round added or moved 1.93% of the top's instances, against a limit
 of 2% (release 1.1: 1.80%), and one net that the round did not touch came
-out with other wires. The round's check is what should stop it; why that net
+out with other wires (``_0021_`` in the round's report). The round's check is what should stop it; why that net
 moved was not read in this session.
 
 Clock insertion: an estimate, not the check
