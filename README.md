@@ -77,8 +77,7 @@ unless the row names another run.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
-commit a94c845, in 19 min 26 s with an empty HOME, beside the top's trial
-build.
+commit 8f60cb6, in 16 min 56 s with an empty HOME, on a quiet machine.
 
 ## Releases
 
