@@ -61,6 +61,28 @@ foreach net $touched {
 # checker leaves a violation, the next attempt runs in a session of its own
 # (flow/eco/eco_retry.tcl), with the nets in it routed too.
 global_route -end_incremental
+
+# Nets whose wires the incremental global route removed
+# It destroys the wire of every net that an edit marked, a net on a cell
+# resized to the same footprint too (a hold repair's Vt swap), which
+# eco_touched_nets leaves out. Unrouted, such a net would not be held, and
+# the router would route it as an untouched net: on release 1.2's first top
+# revision B round, one net of an inverter swapped to SLVT came out with
+# other wires and the round's summary stopped it. Those nets are routed with
+# the touched ones and counted among the rerouted nets.
+set lost 0
+set wires_before [dict get $start nets]
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net isSpecial] || [$net getWire] != "NULL" || $net in $touched } {
+    continue
+  }
+  set name [$net getName]
+  if { [dict exists $wires_before $name] && [lindex [dict get $wires_before $name] 1] ne "none" } {
+    lappend touched $net
+    incr lost
+  }
+}
+puts "eco: $lost nets lost their wires in the incremental global route, routed with the touched ones"
 source_step_tcl PRE GLOBAL_ROUTE
 if { [llength $touched] == 0 } {
   puts "eco: no net to route"
