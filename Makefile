@@ -190,10 +190,14 @@ $(1)-eco-null: $$($(1)_results)/5_route.odb
 	$$(call eco_round,$(1),$(FLOW_VARIANT),,ECO_OUTPUT=6_0_null RUN_LOG_NAME_STEM=6_0_null)
 
 # One session a corner: with several corners loaded, the fast view would get
-# the slow corner's clock-to-output.
+# the slow corner's clock-to-output. The three sessions run side by side (each
+# mostly one thread), and the recipe fails if any of them does.
 $$($(1)_view_files) &: $$($(1)_stamps)/views $$($(1)_results)/6_final.odb
 	$$(foreach corner,slow typical fast,$$(call orfs,$(1),run RUN_SCRIPT=flow/lib/write_views.tcl \
-	  RUN_LOG_NAME_STEM=6_views_$$(corner) VIEW_CORNER=$$(corner) VIEWS_DIR=$$($(1)_views)) &&) true
+	  RUN_LOG_NAME_STEM=6_views_$$(corner) VIEW_CORNER=$$(corner) VIEWS_DIR=$$($(1)_views)) & \
+	  view_$$(corner)=$$$$!;) failed=0; \
+	  for pid in $$$$view_slow $$$$view_typical $$$$view_fast; do wait $$$$pid || failed=1; done; \
+	  exit $$$$failed
 
 $(1)-signoff: $$($(1)_results)/6_final.odb $$($(1)_results)/6_final.gds
 	signoff run signoff/$(1).toml -j $(NUM_CORES)

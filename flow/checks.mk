@@ -137,11 +137,15 @@ check-faults-revb: $(revb_lane_start) $(revb_top_start)
 # files, the top on the lane's routed views, revision B by its ECO on
 # revision A's routed databases. LANE_SOURCE goes into the sub-makes'
 # environment, because on their command line it would enter every stamp.
-# The lane's two sign-off runs go while the top is built, and the top's two
-# runs side by side after them, each with SIGNOFF_CORES threads. Then our own
-# checks, CHECK_JOBS at a time (most take one thread), with -k so that every
-# failure shows. A run that ends SIGNOFF OPEN exits 0, so we require SIGNOFF
-# PASS on the last line of each.
+# The lane's two sign-off runs go while the top is built. The top's revision
+# A run starts as soon as the top's revision A and the lane's runs are done
+# (its levels check reads the lane's), beside the top's revision B round, and
+# the top's revision B run as soon as that round's views are written. Our own
+# checks of revision A run beside the top's revision B run, and those of
+# revision B last, CHECK_JOBS at a time (most take one thread), with -k so
+# that every failure shows. Each sign-off run has SIGNOFF_CORES threads. A
+# run that ends SIGNOFF OPEN exits 0, so we require SIGNOFF PASS on the last
+# line of each.
 SIGNOFF_CORES ?= $(NUM_CORES)
 CHECK_JOBS ?= 4
 .PHONY: signoff signoff-psr_lane-verdict signoff-psr_top-verdict signoff-psr_lane_revb-verdict \
@@ -150,13 +154,20 @@ signoff:
 	$(MAKE) --no-print-directory psr_lane-views psr_lane-revb-views
 	$(MAKE) --no-print-directory signoff-psr_lane-verdict signoff-psr_lane_revb-verdict \
 	  >$(BUILD)/signoff_psr_lane.make.log 2>&1 & lane=$$!; \
-	  LANE_SOURCE=routed $(MAKE) --no-print-directory psr_top-final psr_top-views psr_top-revb psr_top-revb-views; \
-	  top=$$?; wait $$lane; lane=$$?; cat $(BUILD)/signoff_psr_lane.make.log; \
-	  LANE_SOURCE=routed $(MAKE) --no-print-directory -k -j 2 signoff-psr_top-verdict signoff-psr_top_revb-verdict; \
-	  top_signoff=$$?; \
-	  LANE_SOURCE=routed $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks checks-revb; checks=$$?; \
-	  echo "make signoff: lane sign-off $$lane, top build $$top, top sign-off $$top_signoff, checks $$checks (0 is a pass)"; \
-	  [ $$lane -eq 0 ] && [ $$top -eq 0 ] && [ $$top_signoff -eq 0 ] && [ $$checks -eq 0 ]
+	  LANE_SOURCE=routed $(MAKE) --no-print-directory psr_top-final psr_top-views; top=$$?; \
+	  wait $$lane; lane=$$?; cat $(BUILD)/signoff_psr_lane.make.log; \
+	  LANE_SOURCE=routed $(MAKE) --no-print-directory signoff-psr_top-verdict \
+	    >$(BUILD)/signoff_psr_top.make.log 2>&1 & top_a=$$!; \
+	  LANE_SOURCE=routed $(MAKE) --no-print-directory psr_top-revb psr_top-revb-views; top_b=$$?; \
+	  LANE_SOURCE=routed $(MAKE) --no-print-directory signoff-psr_top_revb-verdict \
+	    >$(BUILD)/signoff_psr_top_revb.make.log 2>&1 & top_revb=$$!; \
+	  wait $$top_a; top_a=$$?; cat $(BUILD)/signoff_psr_top.make.log; \
+	  LANE_SOURCE=routed $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks; checks=$$?; \
+	  wait $$top_revb; top_revb=$$?; cat $(BUILD)/signoff_psr_top_revb.make.log; \
+	  LANE_SOURCE=routed $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) checks-revb; checks_revb=$$?; \
+	  echo "make signoff: lane sign-off $$lane, top build $$top and $$top_b, top sign-off $$top_a and $$top_revb, checks $$checks and $$checks_revb (0 is a pass)"; \
+	  [ $$lane -eq 0 ] && [ $$top -eq 0 ] && [ $$top_b -eq 0 ] && [ $$top_a -eq 0 ] && [ $$top_revb -eq 0 ] \
+	    && [ $$checks -eq 0 ] && [ $$checks_revb -eq 0 ]
 
 # signoff_run LEVEL: a whole run of the level's configuration, logged
 # SIGNOFF_OPTIONS is for a trial, such as --out to keep the level's folder.

@@ -59,7 +59,10 @@ $$($(1)_revb_results)/6_final.odb $$($(1)_revb_results)/6_final.gds &: $$($(1)_r
 $$($(1)_revb_view_files) &: $$($(1)_revb_stamps)/views $$($(1)_revb_results)/6_final.odb
 	$$(foreach corner,slow typical fast,$$(call revb_orfs,$(1),run \
 	  RUN_SCRIPT=flow/eco/write_views_revision.tcl RUN_LOG_NAME_STEM=6_views_$$(corner) \
-	  VIEW_CORNER=$$(corner) VIEWS_DIR=$$($(1)_revb_views) VIEW_SDC=constraints/$(1)_revb.func.sdc) &&) true
+	  VIEW_CORNER=$$(corner) VIEWS_DIR=$$($(1)_revb_views) VIEW_SDC=constraints/$(1)_revb.func.sdc) & \
+	  view_$$(corner)=$$$$!;) failed=0; \
+	  for pid in $$$$view_slow $$$$view_typical $$$$view_fast; do wait $$$$pid || failed=1; done; \
+	  exit $$$$failed
 endef
 
 $(foreach level,$(revb_levels),$(eval $(call revision_b,$(level))))
