@@ -312,7 +312,10 @@ bench of release 1.0 is still held unchanged.
        touched no clock cell. Release 1.2 drops the edit
        (``flow/psr_top/rules.mk``), reads the flat insertion on revision A's
        final database, and a clock cell that needs another Vt gets it in the
-       clock tree step, not in an ECO round.
+       clock tree step, not in an ECO round. Without the edit, release 1.2's
+       first top read about 597 ps by probe, so the top's tree step now builds
+       the whole top tree from the SLVT buffer (``flow/psr_top/cts.mk``); the
+       probe put the lanes' clock pins 96 ps earlier with it.
      - The flat timing check on revision A's final databases and the
        sign-off's ``frozen`` check of revision B.
    * - R1.2-2

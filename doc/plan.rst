@@ -520,9 +520,16 @@ closes 2.2% is for the first ir check to show.
 Threshold voltages
 ------------------
 
-Synthesis and placement start from LVT, and flops and clock buffers stay LVT.
-SLVT cells are used only where timing needs them, within the specification's
-limit of 32% of cells.
+Synthesis and placement start from LVT, and flops stay LVT. The lane's clock
+tree is LVT. From release 1.2 the top's clock tree (trunk, lane branches,
+register tree and padding) is built from the SLVT buffer, chosen in the top's
+clock tree step (``flow/psr_top/cts.mk``): with LVT, release 1.2's first top
+came to about 597 ps of flat insertion at SS, and the same tree in SLVT
+brought the lanes' clock pins 96 ps earlier (``runs/psr_top_12.rst``). The
+same swap inside a lane gained 41 ps for four times the clock power, so the
+lane keeps LVT. No ECO round edits a clock cell's Vt. Other SLVT cells are
+used only where timing needs them, within the specification's limit of 32% of
+cells.
 
 Budgets
 -------
