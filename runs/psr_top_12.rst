@@ -102,6 +102,54 @@ the root, which widens the lane's spread to 73.6 ps; the flat skew limit is
 down in the lane's or the top's clock tree step (a clock cell's Vt chosen
 there, not in an ECO round), and the flat check decides it.
 
+Clock Vt, by probe
+------------------
+
+``scripts/probes/clock_vt.tcl`` reads the same arrivals on a final database
+with its SPEF, swaps every buffer, inverter and clock gate of the built
+``core_clk`` tree to another Vt in memory, reads them again, and prints
+``report_power`` at both loaded corners (no activity file, so those power
+figures only compare the two trees). On this trial's top and on the lane of
+``runs/psr_lane_12.rst``, with SLVT::
+
+   lane: CLOCKVT clock cells 1019: BUFx12_ASAP7_75t_L 597 ICGx1_ASAP7_75t_L 51 ...
+   lane: CLOCKVT built flops min 208.3 (u_config.data[57]$_DFF_P_/CLK) max 282.0 (u_range_table.g_entry[2].limit[7]$_DFF_P_/CLK) spread 73.6
+   lane: CLOCKVT swapped 826 cells to SL
+   lane: CLOCKVT swapped flops min 179.3 (u_config.data[57]$_DFF_P_/CLK) max 240.6 (u_range_table.g_entry[2].limit[19]$_DFF_P_/CLK) spread 61.3
+   top:  CLOCKVT built flops min 520.1 (u_cfg_stage1.command_lane[0]$_DFF_P_/CLK) max 556.4 (u_cfg_stage2.command_data[48]$_DFF_P_/CLK) spread 36.3
+   top:  CLOCKVT built u_lane1/core_clk late arrival 751.9
+   top:  CLOCKVT swapped 333 cells to SL
+   top:  CLOCKVT swapped flops min 445.7 (u_cfg_stage1.command_lane[0]$_DFF_P_/CLK) max 478.5 (u_cfg_stage2.command_data[48]$_DFF_P_/CLK) spread 32.8
+   top:  CLOCKVT swapped u_lane1/core_clk late arrival 655.8
+
+The lanes' clock pins came 93 to 96 ps earlier with the top's tree in SLVT,
+against 41 ps for the lane's latest flop with the lane's tree in SLVT. The
+clock group's power at SS went from 1.62 to 2.32 mW in a lane (four lanes)
+and the total from 20.8 to 21.4 mW at the top. So the top's tree step now
+builds its tree from the SLVT buffer (``flow/psr_top/cts.mk``) and the lane
+keeps LVT. The probe's swap is an estimate: the built tree is balanced and
+padded again in its own step, which the next top build measures.
+
+Revision B's rewired net
+------------------------
+
+The net ``_0021_`` that stopped the revision B round feeds inverter
+``_4947_``, which the round's hold repair swapped from ``INVx1_ASAP7_75t_L``
+to ``INVx1_ASAP7_75t_SL``, a cell of the same footprint, so the round did not
+count the net as touched. A probe on the round's start database did the same
+swap between ``global_route -start_incremental`` and ``-end_incremental``::
+
+   PROBE start wire 63
+   PROBE after swap wire 63
+   PROBE after end_incremental wire none
+
+The incremental global route destroys the wire of each net that an edit
+marked. The net was then neither routed as touched nor held, so the router
+routed it as an untouched net. The round now routes such nets with the
+touched ones and counts them as rerouted (``flow/eco/eco_round.tcl``,
+*Nets whose wires the incremental global route removed*); the summary's check
+on untouched nets is unchanged. Not yet run on a rebuilt top.
+
 Not run
 -------
 
