@@ -1,16 +1,18 @@
 # psr_top clock tree and the repair after it
 
 # Tree
-# The top's tree, trunk, lane chains and padding use the SLVT buffer. With
-# the LVT one, the lanes' clock pins came about 750 ps after the port at SS
-# and the flat insertion of release 1.2's first top was about 597 ps, over
-# the specification's 595 ps. Swapping that top's clock buffers and gates to
-# SLVT in memory moved the lanes' pins 96 ps earlier and its registers 78 ps
-# (scripts/probes/clock_vt.tcl, runs/psr_top_12.rst), for 0.6 mW more at SS
-# without activity. The same swap inside a lane gained 41 ps for 0.7 mW a
-# lane, four times over, so the lane keeps LVT. The Vt is chosen here, in the
-# tree step, and no ECO round edits a clock cell's Vt.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# The trunk from the clock port down to the nodes where the lane branches
+# leave it is the one path that both levels' registers share, and it is
+# built from the SLVT buffer (TRUNK_SHARED_BUF). Each level's own part below
+# those nodes stays LVT: the lane's tree inside its clock pin, and at the top
+# the lane branch buffers, the trunk's lower levels, taps, the tree builder's
+# trees and the padding (CTS_BUF_LIST). The two branches then scale alike
+# between SS and FF, so a balance made at SS holds at FF. With LVT
+# throughout, release 1.2's first top came to about 597 ps of flat insertion
+# at SS by probe (runs/psr_top_12.rst). The Vt is chosen here, in the tree
+# step; no ECO round edits a clock cell's Vt.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export TRUNK_SHARED_BUF = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL = flow/psr_top/cts_detach.tcl
 
 # Lane clocks

@@ -12,9 +12,15 @@ proc net_sinks { net } {
 }
 
 # A clock buffer at X Y (dbu) from INPUT_NET; returns its output net
-proc add_clock_buffer { name x y input_net } {
+proc add_clock_buffer { name x y input_net { master_name "" } } {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  if { $master_name eq "" } {
+    set master_name $::env(CTS_BUF_LIST)
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master == "NULL" } {
+    error "add_clock_buffer: no master $master_name"
+  }
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -27,12 +33,12 @@ proc add_clock_buffer { name x y input_net } {
 
 # A row of buffers from X0 to X1 at Y, at most HOP apart, the last at X1;
 # returns the last output net
-proc add_clock_run { name x0 x1 y hop input_net } {
+proc add_clock_run { name x0 x1 y hop input_net { master_name "" } } {
   set steps [expr { max(1, int(ceil(abs($x1 - $x0) / double($hop)))) }]
   set net $input_net
   for { set i 1 } { $i <= $steps } { incr i } {
     set x [expr { $x0 + ($x1 - $x0) * $i / double($steps) }]
-    set net [add_clock_buffer ${name}_$i $x $y $net]
+    set net [add_clock_buffer ${name}_$i $x $y $net $master_name]
   }
   return $net
 }
@@ -93,7 +99,9 @@ proc add_trunk_node { name left right level input_net sinks } {
     if { ![llength $part] } {
       continue
     }
-    set net [add_clock_run ${name}_$side $mid $center $::trunk_y $::trunk_hop $input_net]
+    # Runs above the lane nodes are shared by both levels' registers
+    set master [expr { $level < $::trunk_lane_level ? $::env(TRUNK_SHARED_BUF) : $::env(CTS_BUF_LIST) }]
+    set net [add_clock_run ${name}_$side $mid $center $::trunk_y $::trunk_hop $input_net $master]
     add_trunk_node ${name}_$side $low $high [expr { $level + 1 }] $net $part
   }
 }
@@ -115,7 +123,8 @@ proc build_trunk { levels lane_level hop } {
   set sinks [net_sinks $port_net]
   set left [expr { double([$core xMin]) }]
   set right [expr { double([$core xMax]) }]
-  set root [add_clock_buffer trunk_root [expr { ($left + $right) / 2.0 }] $::trunk_y $port_net]
+  set root [add_clock_buffer trunk_root [expr { ($left + $right) / 2.0 }] $::trunk_y $port_net \
+    $::env(TRUNK_SHARED_BUF)]
   add_trunk_node trunk $left $right 0 $root $sinks
   puts "build_trunk: [llength $sinks] sinks on [llength $::trunk_taps] taps, [llength $::trunk_lane_nodes] lane nodes"
 }
