@@ -314,8 +314,10 @@ bench of release 1.0 is still held unchanged.
        final database, and a clock cell that needs another Vt gets it in the
        clock tree step, not in an ECO round. Without the edit, release 1.2's
        first top read about 597 ps by probe, so the top's tree step now builds
-       the whole top tree from the SLVT buffer (``flow/psr_top/cts.mk``); the
-       probe put the lanes' clock pins 96 ps earlier with it.
+       the trunk that both levels share from the SLVT buffer and keeps each
+       level's own branch LVT (``flow/psr_top/cts.mk``): the balance goal at
+       SS fell from 541.2 to 497.3 ps at the clock tree stage, with SS and FF
+       still balanced.
      - The flat timing check on revision A's final databases and the
        sign-off's ``frozen`` check of revision B.
    * - R1.2-2

@@ -521,15 +521,17 @@ Threshold voltages
 ------------------
 
 Synthesis and placement start from LVT, and flops stay LVT. The lane's clock
-tree is LVT. From release 1.2 the top's clock tree (trunk, lane branches,
-register tree and padding) is built from the SLVT buffer, chosen in the top's
-clock tree step (``flow/psr_top/cts.mk``): with LVT, release 1.2's first top
-came to about 597 ps of flat insertion at SS, and the same tree in SLVT
-brought the lanes' clock pins 96 ps earlier (``runs/psr_top_12.rst``). The
-same swap inside a lane gained 41 ps for four times the clock power, so the
-lane keeps LVT. No ECO round edits a clock cell's Vt. Other SLVT cells are
-used only where timing needs them, within the specification's limit of 32% of
-cells.
+tree is LVT. From release 1.2 the top's trunk, from the clock port down to the
+nodes where the lane branches leave it, is built from the SLVT buffer in the
+top's clock tree step (``flow/psr_top/cts.mk``); that is the one path that
+both levels' registers share. Below those nodes each level's part stays LVT,
+so the lane's tree and the top's lower trunk, taps, trees and padding scale
+alike between SS and FF and a balance made at SS holds at FF. With LVT
+throughout, release 1.2's first top came to about 597 ps of flat insertion at
+SS by probe; at the clock tree stage the shared SLVT trunk moved the balance
+goal from 541.2 to 497.3 ps (``runs/psr_top_12.rst``). No ECO round edits a
+clock cell's Vt. Other SLVT cells are used only where timing needs them,
+within the specification's limit of 32% of cells.
 
 Budgets
 -------

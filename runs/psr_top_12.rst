@@ -130,6 +130,53 @@ builds its tree from the SLVT buffer (``flow/psr_top/cts.mk``) and the lane
 keeps LVT. The probe's swap is an estimate: the built tree is balanced and
 padded again in its own step, which the next top build measures.
 
+Clock tree Vt at the clock tree stage
+-------------------------------------
+
+Two tops were built from this trial's synthesis on the same lane views (the
+lane of ``runs/psr_lane_12.rst``), each in a checkout and build folder of its
+own at 6 and 4 threads, and read at the clock tree stage (``4_1_cts.log``,
+placement parasitics). The balance goal is the latest lane's pin arrival plus
+the lane's mean insertion (198.4 ps at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Goal at SS
+     - Top registers at FF, mean
+     - Lane registers at FF, means
+     - Hold buffers
+     - Setup after repair
+   * - LVT throughout (this trial)
+     - 541.2 ps
+     - 330.7 ps
+     - 327.6 to 332.5 ps
+     - 690
+     - +54.4 ps
+   * - SLVT throughout
+     - 491.6 ps
+     - 324.5 ps
+     - 311.1 to 315.5 ps
+     - 791
+     - +72.2 ps
+   * - SLVT on the shared trunk only, LVT below the lane nodes
+     - 497.3 ps
+     - 316.0 ps
+     - 313.2 to 317.5 ps
+     - 688
+     - +58.8 ps
+
+With the whole top tree in SLVT, the top's registers came 9 to 13 ps after
+the lanes' at FF, since the lane's LVT tree shrinks more from SS to FF than
+the top's SLVT one, and the repair added 101 hold buffers for it. With SLVT
+only from the clock port to the lane nodes, the path both levels share, and
+LVT below them on both sides, the goal is 43.9 ps earlier than with LVT
+throughout, the two levels stay balanced at FF, and the hold buffers are as
+before. That tree is adopted (``flow/psr_top/cts.mk``,
+``flow/psr_top/cts_trunk.tcl``). Its routed and flat figures come from the
+next top build.
+
 Revision B's rewired net
 ------------------------
 
