@@ -32,8 +32,28 @@ if [ -n "$missing" ]; then
   exit 1
 fi
 
+# Names with a slash
+# The lane keeps the range table's read-back groups as modules through
+# synthesis, and the flat layout names their cells and nets with a slash
+# (u_range_table.g_read_group[0].u_group/_264_). read_spef -path splits such
+# a name at the slash, and 5,624 of the lane's drivers went unannotated. In
+# run-time copies of both netlists and each SPEF's name map, a slash inside a
+# name becomes a double underscore, the same in both, and nothing else
+# changes.
+for level in top lane; do
+  eval dir=\$$level
+  sed -E ':a; s#(\\[^ /]*)/#\1__#; ta' "$dir/layout/final.v" >"$work/${level}_final.v" || exit 1
+done
+renamed=$(grep -cE '\\[^ /]*/' "$lane/layout/final.v")
+echo "names with a slash: $renamed lines of the lane's netlist, renamed in run-time copies in $work"
+
 failed=0
 for corner in $corners; do
+  for level in top lane; do
+    eval dir=\$$level
+    sed -E '/^\*NAME_MAP/,/^\*(PORTS|POWER_NETS|GROUND_NETS|D_NET)/ s#([^\\])/#\1__#g' \
+      "$dir/parasitics/$corner.spef" >"$work/${level}_$corner.spef" || exit 1
+  done
   # Liberty of the corner
   # OpenSTA passes no rising edge through an ICG whose enable is held high,
   # as scan_en is in shift, while its clock arc has a when condition. We drop
@@ -52,8 +72,8 @@ for corner in $corners; do
 
   for mode in func shift; do
     log=$work/${mode}_$corner.log
-    TOP_NETLIST=$top/layout/final.v TOP_SPEF=$top/parasitics/$corner.spef \
-    LANE_NETLIST=$lane/layout/final.v LANE_SPEF=$lane/parasitics/$corner.spef \
+    TOP_NETLIST=$work/top_final.v TOP_SPEF=$work/top_$corner.spef \
+    LANE_NETLIST=$work/lane_final.v LANE_SPEF=$work/lane_$corner.spef \
     LIBERTY=$liberty MODE=$mode CORNER=$corner SDC=$constraints.$mode.sdc \
       timeout 1800 sta -no_init -no_splash -threads 1 -exit scripts/check_flat_timing.tcl >"$log" 2>&1
     status=$?
