@@ -263,6 +263,50 @@ Its router needed three attempts (4 and then 1 markers between touched and
 other nets) before the checker found none. The round's final database was
 not signed off: it carries the netlist defect above.
 
+Rebuilt from the clock tree stage
+---------------------------------
+
+The working build's lane was built again from its clock tree stage with both
+fixes (``make psr_lane-views NUM_CORES=8``, 2 h 05 min of wall time to the
+views), with a trial top of 6 threads beside it for most of the detailed
+route. The clock tree stage gave 529 hold buffers and no name clash. The
+detailed route went iteration by iteration as before (8,947, 1,337, 991, 29,
+7, 7, then 0 violations) and took::
+
+   Elapsed time: 1:29:00[h:]min:sec. CPU time: user 39527.36 sys 579.84 (751%). Peak memory: 14830240KB.
+
+that is 1 h 29 min wall and 11 h 08 min CPU, beside the top's route. The
+ECO round (``flow/psr_lane/eco_hold.tcl``, then ``eco_setup.tcl``) needed
+three routing attempts and ended::
+
+   eco: end slow setup 45.0 ps, hold 32.4 ps
+   eco: end fast setup 183.5 ps, hold 8.3 ps
+
+``scripts/probes/hold_targets.tcl`` on the final database counts 582 hold
+buffers (target at most 650): 132 reaching data inputs, 136 scan inputs, 12
+lane outputs, 298 other cells, 4 and 5 of mixed reach.
+``scripts/probes/clock_spread.tcl`` reads the flops' late arrival at SS
+from 208.3 to 282.0 ps (spread 73.7 ps), as before the fixes.
+
+Its whole sign-off run (``signoff run signoff/psr_lane.toml -j 4`` with its
+own ``--out``, 31 min beside the landing checks and the top trial's
+checks)::
+
+   FAIL  record       15 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.043966, recorded as 0.016516 (within 0.0189)
+           fail wire_length_um: 2.4059e+05, recorded as 2.7824e+05 (within 5.56e+03)
+   SIGNOFF FAIL psr_lane (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed but ``record``, which compares with release 1.1's row of
+``runs/signoff.csv``: the setup slack and the wire moved beyond 2%, as
+release 1.2 intends; a release run with ``--record`` renews the row. Its
+figures: 22,091 placed cells, cell area 3,664.6 um², wire 240,590 um, setup
++43.97 ps at SS, hold +32.4 / +22.9 / +8.3 ps at SS / TT / FF, clock skew
+68.5 ps, clock slew 28.3 ps, power at the workload **78.78 mW** (the SRAMs
+71.93 mW, the clock 1.74 mW, leakage 1.62 mW). The power target of release
+1.2 (at most 78.55 mW) is missed by 0.23 mW although the wire fell by 14%
+against release 1.1 (78.70 mW); why was not read in this session.
+
 Still to run
 ------------
 

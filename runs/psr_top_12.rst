@@ -177,6 +177,59 @@ before. That tree is adopted (``flow/psr_top/cts.mk``,
 ``flow/psr_top/cts_trunk.tcl``). Its routed and flat figures come from the
 next top build.
 
+The adopted tree, routed
+------------------------
+
+The top with the adopted tree went on from its clock tree stage in its own
+checkout and build folder (6 threads, the lane views of
+``runs/psr_lane_12.rst`` as before). Its detailed route took::
+
+   Elapsed time: 59:34.40[h:]min:sec. CPU time: user 18638.72 sys 917.47 (547%). Peak memory: 14657828KB.
+
+beside the lane's route. Its ECO round (``eco_lane_hold.tcl``) ended::
+
+   eco: end slow setup 101.4 ps, hold 27.6 ps
+   eco: end fast setup 319.0 ps, hold 2.3 ps
+
+``scripts/probes/hold_targets.tcl`` counts 824 hold buffers in the final
+database (the LVT trial: 835), 100 of them on scan inputs (target at most
+100, met at its edge), 76 on lane pins and 419 on other cells.
+
+Flat timing on it: the sign-off's ``parasitics`` check of this top alone
+(``--only parasitics``, its own ``--out``), which writes the final netlist
+and the SPEF of each corner, and the lane's whole sign-off run of the rebuilt
+lane, read by ``scripts/check_flat_timing.sh``. The lane views under the top
+are those of the lane before its rebuild from the clock tree stage, whose
+tree is the same (529 hold buffers at the stage, flop arrivals as before);
+so these figures are a trial's, not the release's::
+
+   FIGURE flat_clock_insertion_ps_func_SS 548.4
+   FIGURE flat_clock_skew_ps_func_SS 88.4
+   pass setup func SS: worst slack 72.18 ps
+   pass hold func SS: worst slack 27.65 ps
+   FIGURE flat_clock_insertion_ps_func_TT 420.3
+   FIGURE flat_clock_skew_ps_func_TT 66.1
+   FIGURE flat_setup_slack_ps_func_FF 324.94
+   FIGURE flat_hold_slack_ps_func_FF 2.31
+   FIGURE flat_clock_insertion_ps_func_FF 349.3
+   FIGURE flat_clock_skew_ps_func_FF 53.9
+   FLAT TIMING PASS
+
+The flat insertion at SS is 548.4 ps with no Vt edit on any clock cell
+(target at most 570 ps; release 1.1: 591.9 ps with the edit), and the skew
+88.4 ps (limit 100 ps; release 1.1: 54.6 ps). The skew is the lane's own
+flop spread (73.7 ps) plus the top's, so it has less room than in release
+1.1. Flat hold at FF is +2.31 ps, the top's own +2.3 ps (release 1.1: +6.74
+ps flat).
+
+The check first failed on this pair: 5,624 of the lane's drivers had no
+parasitics, all in the read-back groups that release 1.2 keeps as modules,
+whose flat names hold a slash (``u_range_table.g_read_group[0].u_group/_264_``),
+which ``read_spef -path`` split. The check now renames such names alike in
+run-time copies of the netlists and SPEFs (``scripts/check_flat_timing.sh``,
+*Names with a slash*); the figures above are from that version, with 0
+drivers unannotated.
+
 Revision B's rewired net
 ------------------------
 

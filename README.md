@@ -29,22 +29,21 @@ lane of the working build is `runs/psr_lane_12_routed.png`.
   psr_top_revb on `levels`, which follows from them (`runs/releases.rst`,
   *Release 1.1*; `runs/make_signoff.rst`). Release 1.0 is signed off at both
   levels of both revisions (tag v1.0, commit 34af889).
-- **Release 1.2 is being built and is not signed off.** Its RTL and flow
-  are in place from commit 952c4b0, with two fixes found by the lane's first
-  sign-off run: the range table's read-back in kept groups of eight
-  neighbouring entries (`runs/psr_lane_variants.rst`), each lane chain's
-  `scan_out` branch on a buffer of its own before the scan order walk, the
-  command register's gate fed nearer the clock root, a hold repair in the
-  lane's ECO round, and no Vt edit on a lane's clock buffer in the top's ECO
-  round. The function sign-off with mutants passed at both levels on its
-  RTL. The lane was rebuilt and routed in the working build; its first
-  sign-off run failed on a netlist defect of the scan-end step (an instance
-  and a net of one name), fixed at commit a94c845 but not yet routed again
-  (`runs/psr_lane_12.rst`). The top, both revision B rounds on the fixed
-  lane, the sign-off runs and the release run are still to run. Probes on
-  a trial top put the flat clock insertion near 597 ps at SS, over the
-  specification's 595 ps, so the clock trees need work before the release
-  run (`runs/psr_top_12.rst`).
+- **Release 1.2 is being built and is not signed off.** Its RTL is the
+  range table's read-back in kept groups of eight neighbouring entries
+  (`runs/psr_lane_variants.rst`); the function sign-off with mutants passed
+  at both levels on it. Its flow adds each lane chain's `scan_out` branch on
+  a buffer of its own, the lane's command gate fed nearer the clock root, a
+  hold repair in the lane's ECO round, and no Vt edit on a lane's clock
+  buffer; in its place the top's clock tree step builds the trunk that both
+  levels share from the SLVT buffer (`runs/psr_top_12.rst`). The lane was
+  rebuilt in the working build from its clock tree stage with these fixes
+  (`runs/psr_lane_12.rst`). A trial top with the new tree, on the lane's
+  views, passed the flat timing check with the rebuilt lane's sign-off
+  folder: insertion 548.4 ps and skew 88.4 ps at SS, flat hold +2.31 ps at
+  FF (a trial's figures, `runs/psr_top_12.rst`). The top's build on the
+  rebuilt lane, both revision B rounds, the sign-off runs of the top and the
+  release run are still to run, so no release 1.2 figure is signed off.
 
 ## Targets and measured results
 
@@ -77,7 +76,7 @@ unless the row names another run.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
-commit 8f60cb6, in 16 min 56 s with an empty HOME, on a quiet machine.
+commit a776d6b, in 21 min 13 s with an empty HOME, beside the lane's sign-off run and a flat timing check.
 
 ## Releases
 
@@ -90,18 +89,18 @@ means that every pin it reaches is a scan input. A dash: not yet run.
 
 | Figure | Release 1.0 | Release 1.1 | Release 1.2 target | Release 1.2 so far |
 |---|---|---|---|---|
-| Placed cells, lane / top / resolver | 26,282 / 10,444 / 115,572 | 22,042 / 9,407 / 97,575 | lane at most 22,500 | lane 22,083 routed (`runs/psr_lane_12.rst`) |
-| Hold buffers, lane / top on scan inputs | 3,888 / 847 | 585 / 88 | at most 650 / 100 | lane 574 routed |
+| Placed cells, lane / top / resolver | 26,282 / 10,444 / 115,572 | 22,042 / 9,407 / 97,575 | lane at most 22,500 | lane 22,083 routed, first build (`runs/psr_lane_12.rst`) |
+| Hold buffers, lane / top on scan inputs | 3,888 / 847 | 585 / 88 | at most 650 / 100 | lane 582 rebuilt from its clock tree stage; top 100 of 824 in the trial with the new tree (`runs/psr_top_12.rst`) |
 | Cell area, lane / top | 3,960.3 / 1,501.8 um² | 3,670.8 / 1,433.2 um² | – | lane 3,663.7 um² |
-| Power at the workload, lane / top with four lanes | 78.48 / 335.63 mW | 78.70 / 336.28 mW | lane at most 78.55 mW | – (the lane's first sign-off run could not read its netlist) |
+| Power at the workload, lane / top with four lanes | 78.48 / 335.63 mW | 78.70 / 336.28 mW | lane at most 78.55 mW | lane 78.78 mW, not met (the rebuilt lane's sign-off run, all checks but `record` passed; `runs/psr_lane_12.rst`) |
 | Setup at SS, lane / top / flat | +11.03 / +38.92 / +11.03 ps | +16.52 / +101.64 / +16.52 ps | – | lane +44.0 ps routed |
-| Hold at SS / FF, lane | +33.5 / +10.45 ps | +26.0 / +8.41 ps | – | +28.4 / +4.9 ps routed; +32.4 / +8.3 ps after a trial of the new hold repair in the lane's ECO round |
-| Hold at FF, top / flat | +3.47 / +3.29 ps | +6.99 / +6.74 ps | – | – |
-| Flat clock insertion and skew at SS | 557.4 and 54.8 ps | 591.9 and 54.6 ps (with an SLVT edit on lane 1's clock buffer) | at most 570 ps, no such edit; skew at most 100 ps | not measured; about 597 ps estimated from probes on the top trial, and the lane's own flops spread 73.6 ps (`runs/psr_top_12.rst`) |
+| Hold at SS / FF, lane | +33.5 / +10.45 ps | +26.0 / +8.41 ps | – | +32.4 / +8.3 ps after the rebuilt lane's ECO round (setup +45.0 ps) |
+| Hold at FF, top / flat | +3.47 / +3.29 ps | +6.99 / +6.74 ps | – | +2.3 / +2.31 ps in the trial top |
+| Flat clock insertion and skew at SS | 557.4 and 54.8 ps | 591.9 and 54.6 ps (with an SLVT edit on lane 1's clock buffer) | at most 570 ps, no such edit; skew at most 100 ps | 548.4 and 88.4 ps, no Vt edit, in the trial top with the SLVT shared trunk (`scripts/check_flat_timing.sh`, `runs/psr_top_12.rst`) |
 | Range entry half-perimeter after global placement | 77.9 um | 113.6 um | at most 85 um | 84.2 um |
 | Range compare / read-back slack at global route, SS | – | +10.9 / +45.9 ps | at least +10.9 / more than +35 ps | +37.7 / +57.1 ps |
 | Lane signal wire, routed | 241,470 um | 278,244 um | at most 250,000 um | 240,516 um |
-| Lane detailed route, 8 threads | 1 h 41 min | 3 h 01 min | at most 1 h 30 min on a quiet machine | 1 h 41 min, 12 h 14 min CPU, with light load beside it |
+| Lane detailed route, 8 threads | 1 h 41 min | 3 h 01 min | at most 1 h 30 min on a quiet machine | 1 h 29 min, 11 h 08 min CPU, beside a 6-thread top route (first build: 1 h 41 min with light load) |
 | Release run from an empty build | 3 h 32 min | 8 h 39 min in three parts | at most 6 h in one session | – |
 
 ## Test command
