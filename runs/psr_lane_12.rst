@@ -305,7 +305,84 @@ figures: 22,091 placed cells, cell area 3,664.6 um², wire 240,590 um, setup
 68.5 ps, clock slew 28.3 ps, power at the workload **78.78 mW** (the SRAMs
 71.93 mW, the clock 1.74 mW, leakage 1.62 mW). The power target of release
 1.2 (at most 78.55 mW) is missed by 0.23 mW although the wire fell by 14%
-against release 1.1 (78.70 mW); why was not read in this session.
+against release 1.1 (78.70 mW); the next section reads why.
+
+Power against the wire
+----------------------
+
+``scripts/probes/power_by_group.py`` groups each sign-off run's
+``power/instances.tsv`` (TT, the workload); release 1.0's folder is the
+lane run that passed at release 1.0 in the working build, release 1.1's the
+lane run of its release run, release 1.2's the run above. The SRAMs draw
+71.93 mW in all three (``macro_power_mw``); the rest, in mW:
+
+.. list-table:: Lane power at the workload without the SRAMs, by group
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - Other logic cells
+     - 2.609
+     - 2.838
+     - 2.757
+   * - Placement and repair buffers (``place*``)
+     - 1.218 (1,383)
+     - 1.121 (1,252)
+     - 1.206 (1,089)
+   * - Leaf buffers of the free-running tree (``clkbuf_leaf*``)
+     - 0.965 (87)
+     - 0.999 (90)
+     - 1.077 (96)
+   * - Other clock tree buffers (``clkbuf*``, mostly the gated trees)
+     - 0.258
+     - 0.264
+     - 0.269
+   * - Hold buffers
+     - 0.141 (3,888)
+     - 0.072 (585)
+     - 0.070 (582)
+   * - Range entry flops (3,552, clock-gated)
+     - 0.111
+     - 0.112
+     - 0.111
+   * - Registered read select (48 flops, release 1.1 on)
+     - –
+     - 0.064
+     - 0.064
+   * - Total of ``instances.tsv`` (SRAMs counted once)
+     - 42.483
+     - 42.700
+     - 42.776
+
+The wire that release 1.2 saved lies on nets that hardly switch in the
+workload. ``scripts/probes/wire_by_group.py`` and a count by driver on the
+two final databases give the clock nets below the 51 clock gates (drivers
+``clkbuf*``) 21,702 um in release 1.1 and 12,548 um in release 1.2, and the
+scan inputs' nets 43,144 and 26,127 um. In the workload the 3,552 entry
+flops switch 0.0002 to 0.0003 mW in all three releases, so their gated
+trees and data nets are nearly still, and the gated trees' buffers moved
+from 0.264 to 0.269 mW with 42% less wire. The
+switching power of the whole lane is 2.997 mW in release 1.1 and 3.002 mW in
+release 1.2 (``switching_power_mw``). Where the lane grew is in the cells
+that switch every cycle: the free-running tree ends in 96 leaf buffers
+against 90 (0.078 mW more) and the placement buffers draw 0.085 mW more
+though there are fewer of them; the other logic draws 0.081 mW less.
+Against release 1.0 the lane draws 0.294 mW more at the workload: 0.148 mW
+in other logic, 0.112 mW in the leaf buffers, 0.064 mW in the registered
+read select, and 0.071 mW less in hold buffers.
+
+So R1.2-4 of *Release 1.2 review* derives the power target from the wire
+(0.22 mW per 36,774 um from release 1.0 to 1.1), but the wire and the
+power moved for different reasons: release 1.1's extra power is the read
+select's flops and the logic that switches with each lookup, not the
+table's wire. Release 1.2 removed the wire and kept those, so the power
+target of 78.55 mW stays missed by 0.23 mW. Meeting it would need less
+power in the cells that switch each cycle, for example fewer leaf buffers
+in the free-running tree (a clock tree setting, which moves skew and
+insertion, so a rebuild from the clock tree stage and a new flat check),
+which was not tried.
 
 Still to run
 ------------
