@@ -344,7 +344,11 @@ bench of release 1.0 is still held unchanged.
        250,000 um of wire gives about 78.53 mW at release 1.1's slope.
      - low
      - The target is at most 78.55 mW, derived from the wire target.
-     - The lane sign-off's power figure at the workload.
+     - The lane sign-off's power figure at the workload. The release 1.2
+       lane draws 78.78 mW with 240,590 um of wire: the saved wire lies on
+       the range entries' gated trees and data nets, which hardly switch in
+       the workload, so the power did not follow it (``runs/psr_lane_12.rst``,
+       *Power against the wire*). The target is missed and listed open.
    * - R1.2-5
      - Hold-buffer targets of 1,000 a lane and more at the top could not see
        a variant that gives back 415 buffers.
