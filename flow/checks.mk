@@ -85,7 +85,7 @@ revb_top_database = $(BUILD)/psr_top/results/asap7/psr_top/revb/6_final.odb
   check-eco-limits-psr_top check-revb-unchanged-psr_lane check-faults-revb
 checks-revb: check-scan-psr_lane_revb check-scan-psr_top_revb check-vt-share-revb check-flat-timing-revb \
   check-ir-sum-revb check-floorplan-psr_lane_revb check-floorplan-psr_top_revb check-eco-limits-psr_lane \
-  check-eco-limits-psr_top check-revb-unchanged-psr_lane
+  check-eco-limits-psr_top
 
 check-scan-psr_lane_revb: $(revb_lane_database)
 	scripts/scan_shift/run.sh psr_lane $< $(CHECKS)/scan_shift/psr_lane_revb
@@ -119,9 +119,14 @@ check-eco-limits-psr_lane: $(revb_lane_start) $(revb_lane_database)
 check-eco-limits-psr_top: $(revb_top_start) $(revb_top_database)
 	START=$< FINAL=$(word 2,$^) openroad -exit -no_init -threads 1 scripts/check_eco_limits.tcl
 
-# The lane's revision B round changes nothing, so its database equals revision
-# A's and the sign-off's frozen check cannot judge it (a tool row in
-# tb/pending); this comparison stands in for it.
+# Where the lane's revision B round leaves its database byte for byte equal to
+# revision A's, the sign-off's frozen check cannot judge it ("frozen.start is
+# the final layout itself"), and this comparison stood in for it with two tool
+# rows in tb/pending (release 1.1). Release 1.2's round writes the same DEF
+# and netlist but a database that differs in its bytes, so frozen judges the
+# lane itself and passes; the comparison is no longer among checks-revb, since
+# it fails by design where the files differ. Kept as a target for a round
+# that writes an equal database again.
 check-revb-unchanged-psr_lane: $(revb_lane_start) $(revb_lane_database)
 	scripts/check_revb_unchanged.sh $< $(word 2,$^)
 
