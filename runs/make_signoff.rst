@@ -656,3 +656,120 @@ sign-off runs. So release 1.1 builds and signs off from an empty build with
 one command, with the verdicts of the working build, in about 8 h 40 min on
 this machine, more than one working session, which is why it ran in three
 parts, each resumed by its content stamps.
+
+Release 1.2, the release run
+----------------------------
+
+A clone of commit b09c7fb with an empty ``build/`` (a link to an empty
+folder under ``/var/cache``) and the locked limits and bench beside it
+started at 17:31, on a machine with nothing else running, with an empty HOME
+and a cleared environment as in the landing checks::
+
+   make signoff NUM_CORES=8 SIGNOFF_OPTIONS=--record
+
+Lane
+~~~~
+
+Every lane stage wrote the working build's database (``runs/psr_lane_12.rst``,
+*Rebuilt from the clock tree stage*), byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-1, release run and working build
+   * - ``1_synth.odb``, ``3_place.odb``
+     - ef621883cfcb, 69d5e14cb3e1
+   * - ``4_cts.odb``, ``5_1_grt.odb``
+     - 64aad73e8f5c, 236eac17692d
+   * - ``5_2_route.odb``
+     - 451e4e977f9e
+   * - ``6_final.odb``, ``6_final.def``, ``6_final.v``
+     - 7409f0d8258b, 87a87c7743fe, ea917d8b5c31
+
+The detailed route, alone on the machine at 8 threads, went through the same
+iterations (8,947, 1,337, 991, 29, 7, 7, then 0 violations) and took::
+
+   Elapsed time: 1:37:55[h:]min:sec. CPU time: user 43536.89 sys 573.68 (750%). Peak memory: 14287192KB.
+
+that is 1 h 37 min 55 s of wall time and 12 h 15 min of CPU time, 8 min over
+the target of 1 h 30 min. The same route in the working build, with a
+6-thread top route beside it, took 1 h 29 min 00 s and 11 h 08 min of CPU
+time for the same database; its router's first iteration took 18 min 26 s
+there and 23 min 35 s here. The route did the same work both times, so the
+difference lies in the machine's speed at the time, which we did not
+measure.
+
+The lane's revision B round found no setup violation under revision B's
+budgets and had no net to route, as in release 1.1::
+
+   eco: start slow setup 44.2 ps, hold 32.4 ps
+   eco: 0 nets lost their wires in the incremental global route, routed with the touched ones
+   eco: no net to route
+   eco: end slow setup 44.2 ps, hold 32.4 ps
+
+Its DEF and netlist equal revision A's byte for byte, but unlike release
+1.1's its database does not: both are 52,717,308 bytes and differ in
+2,134,418 of them (revision B's ``6_1_fill.odb`` and ``6_final.odb``
+b8c5f25cb87c). A second run of the round on a copy of the lane's folder
+wrote the same SHA-1. We did not read which records moved. The lane's worst
+path from its lookup pins keeps +173.5 ps at SS under revision B's 545 ps
+budget, against +269.3 ps under revision A's 450 ps
+(``scripts/probes/lookup_slack.tcl`` on the release run's databases), so the
+later input leaves the lane less time and still no violation.
+
+The lane's two sign-off runs went while the top was built, 4 threads each::
+
+   SIGNOFF PASS psr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS psr_lane_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+With the database's bytes changed, ``frozen`` no longer stops on "frozen.start
+is the final layout itself" but judges revision B against revision A, and
+passes, as ``goals`` does::
+
+   PASS  frozen       6 of 6 items passed, 110 s
+           note: nothing fails under the pending row psr_lane_revb:frozen in signoff 1.6d: remove the row if its fault is mended
+   PASS  goals        2 of 2 items passed, 0 s
+           note: nothing fails under the pending row psr_lane_revb:goals:eco_added_moved_pct in signoff 1.6d: remove the row if its fault is mended
+
+The two tool rows of ``tb/pending`` were therefore removed (commit 25045cb),
+and the byte-for-byte comparison that stood in for ``frozen``
+(``scripts/check_revb_unchanged.sh``) left the revision B checks of ``make
+signoff``, since it fails by design where the files differ. The release run
+started before that commit, so its revision B checks still ran the
+comparison (below).
+
+Top and the end of the run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built from 19:55 (synthesis to global route 27 min, detailed
+route 47 min, ECO round, final stage and views 10 min); its revision B round
+routed in one attempt (11 min, views at 21:38). The whole command ended at
+23:19 with exit status 2 after 5 h 48 min 11 s of wall time (``/usr/bin/time``),
+in one part::
+
+   SIGNOFF PASS psr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS psr_lane_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL psr_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS psr_top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+   make signoff: lane sign-off 0, top build 0 and 0, top sign-off 2 and 0, checks 2 and 2 (0 is a pass)
+
+psr_top fails one hold path at FF by 1.55 ps (``runs/psr_top_12.rst``,
+*Release run and the hold repair's margin*). The own checks: flat timing
+failed hold at FF in both revisions (worst flat slack -2.60 and -0.12 ps;
+which value belongs to which revision was not read before this record was
+written), with flat insertion 548.0 ps and skew 80.3 ps at SS, both within
+the targets; ``REVB UNCHANGED FAIL`` as expected once the lane's revision B
+database differs (the check left ``make signoff`` at commit 25045cb); scan
+shift, four-state, Vt share, IR sum, floorplan, ECO limits and the proofs
+passed. With ``--record`` the runs rewrote ``runs/signoff.csv``, committed
+from the clone. Release 1.2 is therefore not signed off by this run.
+
+The top rebuilt from its ECO stage with the 3 ps repair margin (commit
+b718222), in a working build that holds copies of this run's folders, passed
+every check of its sign-off run but ``record``, which compared with release
+1.1's row (setup +182.5 ps against +101.6 ps)::
+
+   SIGNOFF FAIL psr_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Its flat timing check and revision B were not run.

@@ -250,6 +250,70 @@ touched ones and counts them as rerouted (``flow/eco/eco_round.tcl``,
 *Nets whose wires the incremental global route removed*); the summary's check
 on untouched nets is unchanged. Not yet run on a rebuilt top.
 
+Release run and the hold repair's margin
+----------------------------------------
+
+The release run (``runs/make_signoff.rst``, *Release 1.2, the release run*)
+built the top from synthesis on the rebuilt lane's views with the adopted
+tree and both fixes: synthesis to global route 27 min, detailed route at 8
+threads::
+
+   Elapsed time: 47:02.70[h:]min:sec. CPU time: user 18003.65 sys 943.18 (671%). Peak memory: 13432464KB.
+
+Revision A's ECO round (``flow/psr_top/eco_lane_hold.tcl``, hold margin 0)
+ended::
+
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco: 80 nets to route, 10230 held with 183507 shapes
+   eco: end slow setup 182.5 ps, hold 13.0 ps
+   eco: end fast setup 320.6 ps, hold -1.5 ps
+
+and the top's sign-off failed on that one path::
+
+   FAIL  slack        34 of 36 items passed, 96 s
+           fail hold/func/FF: -0.001553 ns (at least 0), scan_in[17] to u_reset_control.lane_reset_n[2]$_DFF_P_/SI; 1 of 4278 endpoints miss, by 0.001553 ns in all
+
+The path already read -1.46 ps on the routed database before the round. The
+repair's own table passed through it (``-1.460`` at its 20th iteration,
+endpoint ``u_reset_control.lane_reset_n[2]$_DFF_P_/SI``) and ended at
++0.046 ps over all endpoints, yet the path came out of the round with the
+same cells and delays (``scan_in[17]``, ``hold5631``, ``wire5596``,
+``wire5595``): the repair read it otherwise than the round's timing after
+routing, which we did not trace further. Its ECO round's margin of 0 left
+no room for that. Commit b718222 sets the repair's margin to 3 ps, twice the
+miss.
+
+With that commit the top was built again from its ECO stage in a working
+build that holds copies of the release run's lane and top folders (the
+round at 4 threads)::
+
+   [INFO RSZ-0046] Found 71 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 16 hold buffers.
+   eco: 152 nets to route, 10192 held with 183160 shapes
+   eco: 0 routing violations, on 0 signal nets
+   eco: end slow setup 182.5 ps, hold 33.8 ps
+   eco: end fast setup 320.5 ps, hold 0.2 ps
+
+The scan path now runs through a new ``HB4xp67`` hold buffer (+38.96 ps at
+FF). The worst hold path at FF is then ``u_cfg_stage1.command_data[26]`` into
+``u_translate1.u_sram.u_macro/wd_in[26]`` at +0.23 ps, which read +0.12 ps
+before the round: the repair, asked for 3 ps, left it below, as it left the
+scan path in the release run. So the margin mended the one failing path but
+does not give the 3 ps it asks for everywhere; a repair that reads its
+targets from the routed round's own timing is still to be written.
+``scripts/probes/hold_targets.tcl`` counts 865 hold buffers in this top, 85
+of them on scan inputs (release run's top: 831 and 85; target at most 100).
+
+Revision B's round in the release run, on the release run's revision A
+(margin 0), routed its 330 nets in one attempt with 0 markers, where
+release 1.1's took five, so the fix of *Revision B's rewired net* held::
+
+   eco: 330 nets to route, 10142 held with 182403 shapes
+   eco: 0 routing violations, on 0 signal nets
+   eco: checker over 11 pieces, 0 markers between touched and other nets, on 0 nets
+   eco: end slow setup 46.6 ps, hold 35.4 ps
+   eco: end fast setup 191.4 ps, hold 0.1 ps
+
 Not run
 -------
 

@@ -29,21 +29,17 @@ lane of the working build is `runs/psr_lane_12_routed.png`.
   psr_top_revb on `levels`, which follows from them (`runs/releases.rst`,
   *Release 1.1*; `runs/make_signoff.rst`). Release 1.0 is signed off at both
   levels of both revisions (tag v1.0, commit 34af889).
-- **Release 1.2 is being built and is not signed off.** Its RTL is the
-  range table's read-back in kept groups of eight neighbouring entries
-  (`runs/psr_lane_variants.rst`); the function sign-off with mutants passed
-  at both levels on it. Its flow adds each lane chain's `scan_out` branch on
-  a buffer of its own, the lane's command gate fed nearer the clock root, a
-  hold repair in the lane's ECO round, and no Vt edit on a lane's clock
-  buffer; in its place the top's clock tree step builds the trunk that both
-  levels share from the SLVT buffer (`runs/psr_top_12.rst`). The lane was
-  rebuilt in the working build from its clock tree stage with these fixes
-  (`runs/psr_lane_12.rst`). A trial top with the new tree, on the lane's
-  views, passed the flat timing check with the rebuilt lane's sign-off
-  folder: insertion 548.4 ps and skew 88.4 ps at SS, flat hold +2.31 ps at
-  FF (a trial's figures, `runs/psr_top_12.rst`). The top's build on the
-  rebuilt lane, both revision B rounds, the sign-off runs of the top and the
-  release run are still to run, so no release 1.2 figure is signed off.
+- **Release 1.2 is not signed off.** Its release run from an empty build
+  (`make signoff`, one part, 5 h 48 min, `runs/make_signoff.rst`, *Release
+  1.2, the release run*) gave SIGNOFF PASS for psr_lane, psr_lane_revb and
+  psr_top_revb, and SIGNOFF FAIL for psr_top on one hold path at FF (-1.55
+  ps); the flat timing check failed hold at FF in both revisions (-2.60 and
+  -0.12 ps) with flat insertion 548.0 ps and skew 80.3 ps at SS. The top's
+  ECO hold repair now works to a 3 ps margin (commit b718222); rebuilt from
+  its ECO stage with it, psr_top passed every sign-off check but `record`
+  (`runs/psr_top_12.rst`). Lane power 78.78 mW misses the 78.55 mW target
+  (`runs/psr_lane_12.rst`, *Power against the wire*); the lane's detailed
+  route took 1 h 37 min 55 s alone at 8 threads (target 1 h 30 min).
 
 ## Targets and measured results
 
