@@ -119,7 +119,8 @@ Lane ports
 ----------
 
 ``psr_lane`` is timed against ``core_clk`` alone. Its reset is already
-synchronous to ``core_clk``.
+synchronous to ``core_clk``; ``core_rst_n`` must be low for at least one
+``core_clk`` cycle.
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +183,16 @@ synchronous to ``core_clk``.
      - four scan chains
 
 The lane tables in ``cfg_req_command[1:0]`` are 0 range, 1 SID, 2 member and 3
-status. ``write`` is bit 3 and ``raw`` bit 2. The top sends a lane a new command
+status. ``write`` is bit 3 and ``raw`` bit 2; ``raw`` is ignored on a read, which returns
+the stored word. The top sends a lane a new command
 only after the lane has answered the previous one with ``cfg_rsp_done``. A lane
 answers every command, write or read, with exactly one ``cfg_rsp_done`` pulse.
 ``member_*`` fields other than ``member_valid`` have no defined value in a cycle
-in which ``member_valid`` is low.
+in which ``member_valid`` is low. On a lane result with any flag but bit 2, only
+``member_valid``, ``member_flags`` and ``member_tag`` are defined.
+``cfg_rsp_done`` is high in the second cycle after a status command, in the
+third after a range command, and in the second after the cycle in which a SID
+or member command takes its bank.
 
 Function
 --------
@@ -431,7 +437,7 @@ Status registers
 ~~~~~~~~~~~~~~~~
 
 Each lane has three 16-bit counters that stop at 0xFFFF, read as one word and
-cleared by a core reset or by a write to the status table.
+cleared by a core reset or by a data beat of a status write.
 
 .. list-table::
    :header-rows: 1
@@ -467,11 +473,11 @@ Header beat:
    * - 31:16
      - 0
    * - 39:32
-     - words to read, minus one (reads only)
+     - words to read, minus one (reads only, ignored in a write)
    * - 51:40
      - 0
    * - 53:52
-     - lane whose copy is read (reads only)
+     - lane whose copy is read (reads only, ignored in a write)
    * - 55:54
      - 0
    * - 59:56
@@ -494,8 +500,9 @@ an even and odd entry pair and a member write four slots.
 - A *write* to the member table computes each slot's parity bit and ignores
   bits 0, 16, 32 and 48 of the beat; a *raw write* stores them as given.
 - For the range, neighbor and status tables, a raw write is a write.
-- A write to the status table, whatever its data, clears the counters in all
-  four lanes.
+- Bits 63:32 of a neighbor beat are ignored on a write and read as 0.
+- Each data beat of a status write, whatever its data, clears the counters in
+  all four lanes; a header alone does nothing.
 
 Reads. A read packet is its header alone, with ``cfg_in_last`` high. It reads
 one more word than its header's *words to read, minus one* field, from the
@@ -514,10 +521,14 @@ The engine takes one packet at a time and one word at a time. A word has been
 written in all four copies before the next word of the packet, or the next
 packet, is started, so a read that follows a write in a later packet sees it.
 Read-back packets leave in request order. A read-back beat waits while
-``cfg_out_ready`` is low, and the engine waits with it.
+``cfg_out_ready`` is low. The engine goes on with later packets until the
+four-beat read-back FIFO is full. While the read-back FIFO has room, a word
+takes the engine at most 28 ``core_clk`` cycles.
 
 Error beat. A read-back packet that a core reset cuts short is closed by one
 beat of ``0xF000_0000_0000_0000`` with ``cfg_out_last`` high (see `Resets`_).
+A SID or member word can hold the same value, so the host discards every
+read-back in flight at a core reset.
 
 Where requests meet
 -------------------
@@ -533,7 +544,8 @@ Lookup and configuration on one bank
    cycle regardless, and the one lookup that needed that bank in that cycle
    returns with the busy flag. Counting starts in the cycle in which the lane
    or neighbor table receives the command, so the access is made at the
-   latest in its 17th cycle there. No lookup is ever lost, and a busy lookup
+   latest in its 17th cycle there. The receipt cycle itself is never used, so
+   a free bank is taken at the earliest in the next cycle. No lookup is ever lost, and a busy lookup
    still leaves after exactly 11 cycles.
 A write across the four copies
    Each copy decides its own slot, so the copies are written in different
@@ -545,7 +557,7 @@ Range write between compare and select
    A range entry is read twice, by the compare and, one cycle later, by the
    select. A lookup whose compare used the old entry and whose select would
    use the new one, and whose hit vector holds that entry, returns with the
-   busy flag. A lookup whose compare and select both saw the old entry, or
+   busy flag, even when the write leaves the entry unchanged. A lookup whose compare and select both saw the old entry, or
    both the new one, is resolved normally. A lookup that did not hit the
    written entry is resolved normally from its hit vector, which may name an
    entry other than the written one.
@@ -621,7 +633,8 @@ clock:
 - The first lookup resolved after ``core_rst_n`` rises is the one on the ports
   in the cycle that ends with the eleventh ``core_clk`` rising edge after the
   rise. Lookups before it are dropped.
-- ``cfg_in_ready`` rises only after both domains have left reset. A beat
+- ``cfg_in_ready`` rises only after both domains have left reset, and within
+  10 ``cfg_clk`` cycles of the later rise. A beat
   offered in the first cycle in which ``cfg_in_ready`` is high is accepted and
   processed.
 
@@ -629,7 +642,8 @@ Minimum length. Each reset must be held low for at least 16 ``cfg_clk``
 cycles and at least 34 ``core_clk`` cycles (about 32 ns), with both clocks
 running. That covers the
 synchronizers, the core-side delay and the FIFO handshake in both clocks. A
-shorter pulse is not supported.
+shorter pulse is not supported. A reset may fall again at any time after it
+has risen. These rules hold at the rated clock periods.
 
 After a core reset the host must wait until ``cfg_in_ready`` is high, then
 reload every table: range entries, SID table, member table and neighbor
