@@ -403,6 +403,45 @@
       for (int lane = 0; lane < 4; lane++)
         send(make_read(STATUS, lane, 0, 0));
       cfg_sync();
+      busy_gap_17(all);
+    endtask
+
+    // Every lookup needs its neighbor table but for one free cycle in 17, at an offset drawn
+    // again for each pipe and word. A copy that receives the word in its free cycle can't use
+    // that cycle and finds no other before its 17th, where the access is forced and one lookup
+    // is busy. Over 80 words, some copies must receive it there.
+    static task automatic busy_gap_17(logic [19:0] labels[$]);
+      lookup_t idle;
+      int busy_before[4];
+      int busy_seen;
+      int offset;
+      idle = '0;
+      lookups_off();
+      for (int pipe = 0; pipe < 4; pipe++)
+        busy_before[pipe] = busy_total(pipe);
+      for (int word = 0; word < 80; word++) begin
+        for (int pipe = 0; pipe < 4; pipe++) begin
+          offset = random_below(17);
+          for (int cycle = 0; cycle < 160; cycle++)
+            if ((cycle + offset) % 17 == 0)
+              planned[pipe].push_back(idle);
+            else
+              plan(pipe, labels[random_below(labels.size())], 16'(random_word()), 8'(random_word()));
+        end
+        wait_core(20);
+        send(make_write(NEIGHBOR, random_below(256), {random_neighbor_beat()}));
+        cfg_sync();
+        run_planned();
+      end
+      busy_seen = 0;
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        assert (busy_total(pipe) - busy_before[pipe] <= 80)
+          else report($sformatf("BUSY-NEIGHBOR-GAP-17: lane %0d gave %0d busy lookups for 80 words", pipe, busy_total(pipe) - busy_before[pipe]));
+        busy_seen += busy_total(pipe) - busy_before[pipe];
+      end
+      assert (busy_seen > 0)
+        else report("BUSY-NEIGHBOR-GAP-17: no busy lookup in 80 neighbor words with one free cycle in 17, so an access received in the free cycle waited past its 17th cycle");
+      case_note("BUSY-NEIGHBOR-GAP-17", $sformatf("%0d busy lookups over 80 neighbor words x 4 copies with one free cycle in 17", busy_seen));
     endtask
 
     // Planted ECC errors and the status counters

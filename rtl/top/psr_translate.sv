@@ -1,8 +1,9 @@
 // Translate stage of one pipe: neighbor SRGB table, outgoing label and result register.
 // The table samples {neighbor, algorithm} straight from the lane's member pins, and in the next
 // cycle we add the block base to the index, check the block, apply the action and register the
-// result on the result ports. A configuration access takes the table in a cycle where no lookup
-// needs it, or after it has waited 16 cycles, and then the lookup that needed it is flagged busy.
+// result on the result ports. A configuration access takes the table in a cycle after its receipt
+// where no lookup needs it, or in its 17th cycle counted from the receipt (after 16 cycles of
+// waiting), and then the lookup that needed the table in that cycle is flagged busy.
 module psr_translate (
   input  logic        clk,
   input  logic        reset_n,
@@ -37,7 +38,7 @@ module psr_translate (
 
   logic        member_needs_table;
   logic        pending;
-  logic [4:0]  wait_count;
+  logic [3:0]  wait_count;
   logic        forced;
   logic        granted;
   logic        sram_enable;
@@ -70,7 +71,9 @@ module psr_translate (
 
   // Table arbitration
   assign member_needs_table = member_valid && (member_flags & LANE_FAILURES) == 8'h00;
-  assign forced = pending && wait_count == 5'd16;
+  // wait_count is 0 in the cycle after the receipt and counts the cycles waited since, so it
+  // is 15 in the 17th cycle counted from the receipt.
+  assign forced = pending && wait_count == 4'd15;
   assign granted = pending && (!member_needs_table || forced);
 
   assign sram_enable = member_needs_table || granted;
@@ -106,9 +109,9 @@ module psr_translate (
 
   always_ff @(posedge clk) begin
     if (cfg_valid) begin
-      wait_count <= 5'd0;
+      wait_count <= 4'd0;
     end else if (pending && !granted) begin
-      wait_count <= wait_count + 5'd1;
+      wait_count <= wait_count + 4'd1;
     end
   end
 

@@ -45,7 +45,7 @@ module entry_live_check #(
   end
 
   // Two copies
-  localparam int STATE_BITS = 720;
+  localparam int STATE_BITS = 719;
 
   logic        design_cfg_rsp_done,         mutant_cfg_rsp_done;
   logic [63:0] design_cfg_rsp_data,         mutant_cfg_rsp_data;

@@ -1,6 +1,6 @@
 // A lane and its translate stage, with their registers and macro pins brought out
 module entry_live_pipe #(
-  parameter int STATE_BITS = 720
+  parameter int STATE_BITS = 719
 ) (
   input  logic        clk,
   input  logic        lane_reset_n,
