@@ -120,12 +120,23 @@ eco_round = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RUN_LOG_NAME_STEM=6_0_eco ECO_DATABASE=5_route.odb ECO_DATABASE_SDC=5_route.sdc \
   ECO_EDITS="$(3)" $(4)
 
+# eco_second RESULTS, ROUND: a second round on the first round's routed
+# result, for a level whose fragment sets LEVEL_eco_second_edits. The first
+# round's repairs time their new buffers' nets from estimates, and routing
+# gives those nets other wires; the second round's repairs read every net,
+# the first round's buffers' too, from the routed extraction. The first
+# round's result is kept as 6_1_first.odb and its SDC.
+eco_second = mv $(1)/6_1_fill.odb $(1)/6_1_first.odb && mv $(1)/6_1_fill.sdc $(1)/6_1_first.sdc && $(2)
+eco_second_settings = ECO_DATABASE=6_1_first.odb ECO_DATABASE_SDC=6_1_first.sdc RUN_LOG_NAME_STEM=6_0_eco_second
+
 # backend LEVEL: clock tree, routing, final database, GDS and views of a level
 # whose placement the level macro builds. The level's fragment may set
 # LEVEL_cts_inputs, LEVEL_route_inputs and LEVEL_final_inputs, and
 # LEVEL_eco_edits, the edit scripts of an ECO round on the routed database
-# (flow/eco/eco_round.tcl). With edits, the round writes 6_1_fill.odb and the
-# final stage starts from it; without, the final stage reads 5_route.odb.
+# (flow/eco/eco_round.tcl), and LEVEL_eco_second_edits, those of a second
+# round on the first one's result (eco_second). With edits, the rounds write
+# 6_1_fill.odb and the final stage starts from it; without, the final stage
+# reads 5_route.odb.
 define backend
 $(1)_views := $(BUILD)/$(1)/views/$(FLOW_VARIANT)
 $(1)_view_files := $$(addprefix $$($(1)_views)/$(1),.lef .v .sdc \
@@ -147,7 +158,7 @@ $$($(1)_stamps)/route: $$($(1)_stamps)/cts FORCE
 $(1)_final_after := $$(if $$($(1)_eco_edits),eco,route)
 
 $$($(1)_stamps)/eco: $$($(1)_stamps)/route FORCE
-	@$$(call stamp,$$@,$$< $$(eco_scripts) $$($(1)_eco_edits))
+	@$$(call stamp,$$@,$$< $$(eco_scripts) $$($(1)_eco_edits) $$($(1)_eco_second_edits))
 
 $$($(1)_stamps)/final: $$($(1)_stamps)/$$($(1)_final_after) FORCE
 	@$$(call stamp,$$@,$$< $$($(1)_final_inputs))
@@ -178,6 +189,7 @@ $(1)-eco: $$($(1)_results)/6_1_fill.odb
 $$($(1)_results)/6_1_fill.odb: $$($(1)_stamps)/eco $$($(1)_results)/5_route.odb
 	rm -f $$($(1)_results)/6_*
 	$$(call eco_round,$(1),$(FLOW_VARIANT),$$($(1)_eco_edits))
+	$$(if $$($(1)_eco_second_edits),$$(call eco_second,$$($(1)_results),$$(call eco_round,$(1),$(FLOW_VARIANT),$$($(1)_eco_second_edits),$$(eco_second_settings))))
 
 $$($(1)_results)/6_final.odb $$($(1)_results)/6_final.gds &: $$($(1)_stamps)/final $$($(1)_results)/6_1_fill.odb
 	rm -f $$($(1)_results)/6_final.* $$($(1)_results)/6_1_merged.gds

@@ -9,6 +9,11 @@
 revb_levels := psr_lane psr_top
 revb_edits_psr_lane := flow/psr_lane/eco_revb.tcl
 revb_edits_psr_top := flow/psr_top/eco_revb.tcl flow/psr_top/eco_lane_hold.tcl
+# A second round on the first one's result for the top, whose hold repair
+# then reads the first round's buffers from the routed extraction
+# (eco_second in the root Makefile)
+revb_second_edits_psr_lane :=
+revb_second_edits_psr_top := flow/psr_top/eco_lane_hold.tcl
 revb_lane_views := $(BUILD)/psr_lane/views/revb
 revb_lane_gds := $(BUILD)/psr_lane/results/asap7/psr_lane/revb/6_final.gds
 
@@ -39,7 +44,7 @@ $(1)-revb-image: $$($(1)_revb_results)/6_final.odb
 	magick runs/$(1)_revb_routed.png -colors 8 runs/$(1)_revb_routed.png
 
 $$($(1)_revb_stamps)/eco: $$($(1)_stamps)/final FORCE
-	@$$(call stamp,$$@,$$< $$(eco_scripts) $$(revb_edits_$(1)) $$(wildcard constraints/$(1)_revb.*.sdc))
+	@$$(call stamp,$$@,$$< $$(eco_scripts) $$(revb_edits_$(1)) $$(revb_second_edits_$(1)) $$(wildcard constraints/$(1)_revb.*.sdc))
 
 $$($(1)_revb_stamps)/views: $$($(1)_revb_stamps)/eco FORCE
 	@$$(call stamp,$$@,$$< flow/lib/write_views.tcl flow/eco/write_views_revision.tcl)
@@ -50,6 +55,7 @@ $$($(1)_revb_results)/6_1_fill.odb: $$($(1)_revb_stamps)/eco $$($(1)_results)/6_
 	cp $$($(1)_results)/6_final.odb $$($(1)_revb_results)/5_route.odb
 	cp $$($(1)_results)/6_final.sdc $$($(1)_revb_results)/5_route.sdc
 	$$(call eco_round,$(1),revb,$$(revb_edits_$(1)),ECO_SDC=constraints/$(1)_revb.func.sdc $$(revb_settings_$(1)))
+	$$(if $$(revb_second_edits_$(1)),$$(call eco_second,$$($(1)_revb_results),$$(call eco_round,$(1),revb,$$(revb_second_edits_$(1)),ECO_SDC=constraints/$(1)_revb.func.sdc $$(revb_settings_$(1)) $$(eco_second_settings))))
 
 $$($(1)_revb_results)/6_final.odb $$($(1)_revb_results)/6_final.gds &: $$($(1)_revb_results)/6_1_fill.odb
 	rm -f $$($(1)_revb_results)/6_final.* $$($(1)_revb_results)/6_1_merged.gds

@@ -65,6 +65,7 @@ psr_top_cts_inputs = flow/psr_top/cts.mk $(sort $(wildcard flow/psr_top/cts_*.tc
 psr_top_route_inputs = flow/psr_top/route.mk $(sort $(wildcard flow/psr_top/route_*.tcl))
 psr_top_final_inputs = flow/psr_top/final.mk $(sort $(wildcard flow/psr_top/final_*.tcl)) $(LANE_GDS)
 psr_top_eco_edits = flow/psr_top/eco_lane_hold.tcl
+psr_top_eco_second_edits = flow/psr_top/eco_lane_hold.tcl
 $(eval $(call backend,psr_top))
 $(psr_top_stamps)/cts: $(LANE_LATENCY_FILE)
 $(psr_top_stamps)/final: $(LANE_GDS)
