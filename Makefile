@@ -134,7 +134,8 @@ eco_second_settings = ECO_DATABASE=6_1_first.odb ECO_DATABASE_SDC=6_1_first.sdc 
 # LEVEL_cts_inputs, LEVEL_route_inputs and LEVEL_final_inputs, and
 # LEVEL_eco_edits, the edit scripts of an ECO round on the routed database
 # (flow/eco/eco_round.tcl), and LEVEL_eco_second_edits, those of a second
-# round on the first one's result (eco_second). With edits, the rounds write
+# round on the first one's result (eco_second), and LEVEL_eco_settings, ORFS
+# settings of both rounds, which enter the round's stamp. With edits, the rounds write
 # 6_1_fill.odb and the final stage starts from it; without, the final stage
 # reads 5_route.odb.
 define backend
@@ -158,7 +159,8 @@ $$($(1)_stamps)/route: $$($(1)_stamps)/cts FORCE
 $(1)_final_after := $$(if $$($(1)_eco_edits),eco,route)
 
 $$($(1)_stamps)/eco: $$($(1)_stamps)/route FORCE
-	@$$(call stamp,$$@,$$< $$(eco_scripts) $$($(1)_eco_edits) $$($(1)_eco_second_edits))
+	@scripts/stamp.sh $$@ "$$(stamp_settings) $$(DONT_USE_CELLS)$$(if $$($(1)_eco_settings), $$($(1)_eco_settings))" \
+	  $$< $$(eco_scripts) $$($(1)_eco_edits) $$($(1)_eco_second_edits)
 
 $$($(1)_stamps)/final: $$($(1)_stamps)/$$($(1)_final_after) FORCE
 	@$$(call stamp,$$@,$$< $$($(1)_final_inputs))
@@ -188,8 +190,8 @@ $(1)-eco: $$($(1)_results)/6_1_fill.odb
 
 $$($(1)_results)/6_1_fill.odb: $$($(1)_stamps)/eco $$($(1)_results)/5_route.odb
 	rm -f $$($(1)_results)/6_*
-	$$(call eco_round,$(1),$(FLOW_VARIANT),$$($(1)_eco_edits))
-	$$(if $$($(1)_eco_second_edits),$$(call eco_second,$$($(1)_results),$$(call eco_round,$(1),$(FLOW_VARIANT),$$($(1)_eco_second_edits),$$(eco_second_settings))))
+	$$(call eco_round,$(1),$(FLOW_VARIANT),$$($(1)_eco_edits),$$($(1)_eco_settings))
+	$$(if $$($(1)_eco_second_edits),$$(call eco_second,$$($(1)_results),$$(call eco_round,$(1),$(FLOW_VARIANT),$$($(1)_eco_second_edits),$$($(1)_eco_settings) $$(eco_second_settings))))
 
 $$($(1)_results)/6_final.odb $$($(1)_results)/6_final.gds &: $$($(1)_stamps)/final $$($(1)_results)/6_1_fill.odb
 	rm -f $$($(1)_results)/6_final.* $$($(1)_results)/6_1_merged.gds

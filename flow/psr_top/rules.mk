@@ -66,6 +66,14 @@ psr_top_route_inputs = flow/psr_top/route.mk $(sort $(wildcard flow/psr_top/rout
 psr_top_final_inputs = flow/psr_top/final.mk $(sort $(wildcard flow/psr_top/final_*.tcl)) $(LANE_GDS)
 psr_top_eco_edits = flow/psr_top/eco_lane_hold.tcl
 psr_top_eco_second_edits = flow/psr_top/eco_lane_hold.tcl
+# The rounds read the top's constraints again on the routed database, as
+# sign-off does, rather than the SDC written at the start of the flow: the
+# port budgets count from the register whose clock arrival lies nearest the
+# mean (at_mean_arrival), and on the routed tree that is another register.
+# With the written SDC's reference, 48 lookup paths into the lanes lay below
+# the repair's margin, unseen, where sign-off's reference puts them
+# (runs/translate_force.rst).
+psr_top_eco_settings = ECO_SDC=constraints/psr_top.func.sdc
 $(eval $(call backend,psr_top))
 $(psr_top_stamps)/cts: $(LANE_LATENCY_FILE)
 $(psr_top_stamps)/final: $(LANE_GDS)
