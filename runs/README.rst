@@ -421,3 +421,13 @@ page.
      - –
      - –
      - ``psr_top_12.rst``
+   * - Translate stage's 17th-cycle mend: both levels from an empty ``build/``, two-round top ECO reading the constraints again, commit 4a18bd6 (pictures ``psr_lane_routed.png``, ``psr_top_routed.png``)
+     - lane and top, both revisions
+     - sign-off (SIGNOFF PASS psr_lane, psr_lane_revb, psr_top, psr_top_revb; every own check passed)
+     - lane +44.0, top +157.6 (revision B +45.1)
+     - 0
+     - +6.7 (top, FF), flat +6.45 (FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 3,665 (lane), 1,429 (top)
+     - ``translate_force.rst``

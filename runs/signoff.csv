@@ -33,35 +33,35 @@ psr_lane_revb,wire_length_um,240590
 psr_top,bench_resolutions_per_cycle,4
 psr_top,bench_workload_from_ns,10385.3
 psr_top,bench_workload_to_ns,14156.3
-psr_top,cell_area_um2,1442.14
+psr_top,cell_area_um2,1429.07
 psr_top,core_area_um2,146272
 psr_top,die_area_um2,151037
 psr_top,excepted_endpoints,1728
 psr_top,exceptions,14
-psr_top,hold_slack_ns,-0.001553
+psr_top,hold_slack_ns,0.006676
 psr_top,max_delays_ns,0.943
 psr_top,period_ns,0.943
-psr_top,power_mw,336.817
+psr_top,power_mw,336.703
 psr_top,resolutions_per_ns,4.24178
-psr_top,setup_slack_ns,0.182465
-psr_top,synth_cells,5894
-psr_top,timed_endpoints,9188
-psr_top,wire_length_um,198095
+psr_top,setup_slack_ns,0.157604
+psr_top,synth_cells,5945
+psr_top,timed_endpoints,9172
+psr_top,wire_length_um,194421
 psr_top_revb,bench_resolutions_per_cycle,4
 psr_top_revb,bench_workload_from_ns,10385.3
 psr_top_revb,bench_workload_to_ns,14156.3
-psr_top_revb,cell_area_um2,1465.12
+psr_top_revb,cell_area_um2,1451.48
 psr_top_revb,core_area_um2,146272
 psr_top_revb,die_area_um2,151037
-psr_top_revb,eco_added_moved_pct,1.81951
+psr_top_revb,eco_added_moved_pct,1.86237
 psr_top_revb,excepted_endpoints,1728
 psr_top_revb,exceptions,14
-psr_top_revb,hold_slack_ns,5.7e-05
+psr_top_revb,hold_slack_ns,0.006676
 psr_top_revb,max_delays_ns,0.943
 psr_top_revb,period_ns,0.943
-psr_top_revb,power_mw,337.008
+psr_top_revb,power_mw,336.894
 psr_top_revb,resolutions_per_ns,4.24178
-psr_top_revb,setup_slack_ns,0.046279
-psr_top_revb,synth_cells,5894
-psr_top_revb,timed_endpoints,9188
-psr_top_revb,wire_length_um,218354
+psr_top_revb,setup_slack_ns,0.045104
+psr_top_revb,synth_cells,5945
+psr_top_revb,timed_endpoints,9172
+psr_top_revb,wire_length_um,215014

@@ -12,92 +12,94 @@ all. Revision A is the block as first closed; revision B is the timing and
 pin ECO on revision A's routed databases (pipes 2 and 3's results on the east
 edge, 472 ps port budgets).
 
-![Routed top, release 1.1, revision A](runs/psr_top_11_routed.png)
+![Routed top, revision A, working build at commit 4a18bd6](runs/psr_top_routed.png)
 
-The routed top of release 1.1, with the four lanes in a row over the band
-that holds the neighbor SRAMs, the translate stages and the configuration
-unit. Other pictures are listed in `runs/README.rst`; the routed release 1.2
-lane of the working build is `runs/psr_lane_12_routed.png`.
+The routed top of the working build at commit 4a18bd6, with the four lanes in
+a row over the band that holds the neighbor SRAMs, the translate stages and
+the configuration unit. The routed lane of the same build is
+`runs/psr_lane_routed.png`; other pictures are listed in `runs/README.rst`.
 
 ## Status
 
-- **Release 1.1 is the signed-off release**: SIGNOFF PASS psr_lane and
-  psr_top (revision A) in its working build at commit e8bd7e6 and in its
-  release run from an empty build (8 h 39 min in three parts); every own
-  check of both revisions passes. Revision B is built at both levels, but
-  psr_lane_revb ends SIGNOFF OPEN on two tool rows of `tb/pending` and
-  psr_top_revb on `levels`, which follows from them (`runs/releases.rst`,
-  *Release 1.1*; `runs/make_signoff.rst`). Release 1.0 is signed off at both
-  levels of both revisions (tag v1.0, commit 34af889).
-- **Release 1.2 is not signed off.** Its release run from an empty build
-  (`make signoff`, one part, 5 h 48 min, `runs/make_signoff.rst`, *Release
-  1.2, the release run*) gave SIGNOFF PASS for psr_lane, psr_lane_revb and
-  psr_top_revb, and SIGNOFF FAIL for psr_top on one hold path at FF (-1.55
-  ps); the flat timing check failed hold at FF in both revisions (-2.60 and
-  -0.12 ps) with flat insertion 548.0 ps and skew 80.3 ps at SS. The top's
-  ECO hold repair now works to a 3 ps margin (commit b718222); rebuilt from
-  its ECO stage with it, psr_top passed every sign-off check but `record`
-  (`runs/psr_top_12.rst`). Lane power 78.78 mW misses the 78.55 mW target
-  (`runs/psr_lane_12.rst`, *Power against the wire*); the lane's detailed
-  route took 1 h 37 min 55 s alone at 8 threads (target 1 h 30 min).
+- **Signed off at both levels of both revisions in the working build at
+  commit 4a18bd6**: SIGNOFF PASS psr_lane, psr_lane_revb, psr_top and
+  psr_top_revb, and every own check of both revisions passes (scan shift,
+  four-state, Vt share, flat timing, IR sum, floorplan, ECO limits, proofs),
+  from `make signoff NUM_CORES=8 SIGNOFF_OPTIONS=--record` with the lane
+  already built by `make psr_lane-views` from an empty `build/`
+  (`runs/translate_force.rst`, *Layout and sign-off*). This build holds the
+  translate stage's mend, by which a waiting neighbor-table access is forced
+  in its 17th cycle, and release 1.2's range table. It is a working build, not
+  a release run from an empty build with one command.
+- Release 1.2's own targets: lane power 78.78 mW against 78.55 mW is missed
+  (`runs/psr_lane_12.rst`, *Power against the wire*). The lane's detailed
+  route took 38 min 47 s at 8 threads (4 h 42 min CPU) on this machine,
+  against 1 h 37 min 55 s (12 h 15 min CPU) in release 1.2's release run on
+  the machine before; the two machines' times are not comparable. No release
+  run from an empty build was made on this machine.
+- Release 1.1 is signed off in its release run (`runs/releases.rst`, *Release
+  1.1*); release 1.0 at both levels of both revisions (tag v1.0, commit
+  34af889).
 
 ## Targets and measured results
 
-The specification's targets with release 1.1's signed-off figures, from its
-working build (`runs/make_signoff.rst`, *Release 1.1, the working build*)
-unless the row names another run.
+The specification's targets with the figures of the working build at commit
+4a18bd6 (`runs/translate_force.rst`), from the four sign-off runs of its
+`make signoff` and the own checks that it runs, unless the row names
+another run.
 
-| Target (statement of work) | Release 1.1, revision A | Release 1.1, revision B | Run |
+| Target (statement of work) | Revision A | Revision B | Run |
 |---|---|---|---|
-| Core clock 943 ps at SS, 0.63 V, 100 C | setup: lane +16.5 ps, top +101.6 ps on the lane's routed views, flat across both levels +16.52 ps | lane: the database of revision A, +16.5 ps with revision B's budgets; top +20.2 ps; flat +16.52 ps | sign-off runs and `scripts/check_flat_timing.sh` |
-| Hold, uncertainty 8 ps | lane +26.0 / +18.0 / +8.4 ps and top +25.9 / +15.8 / +7.0 ps at SS / TT / FF; flat +6.74 ps at FF | lane as revision A; top +25.9 / +15.8 / +7.0 ps; flat +6.74 ps at FF | as above |
+| Core clock 943 ps at SS, 0.63 V, 100 C | setup: lane +44.0 ps, top +157.6 ps on the lane's routed views, flat across both levels +72.18 ps | lane: revision A's layout, +44.0 ps with revision B's budgets; top +45.1 ps; flat +52.36 ps | sign-off runs and `scripts/check_flat_timing.sh` |
+| Hold, uncertainty 8 ps | lane +32.4 / +22.9 / +8.3 ps and top +32.3 / +16.2 / +6.7 ps at SS / TT / FF; flat +6.45 ps at FF | lane as revision A; top +32.3 / +15.8 / +6.7 ps; flat +6.45 ps at FF | as above |
 | Port budgets | 377 ps on lookup and result ports | 472 ps (lane lookup 545 ps), held by revision B's constraints | `signoff/psr_top_revb.toml`, `doc/plan.rst` *Revision B* |
 | Placed timing within 5% of the period (-47 ps) | met at both levels | no placement (ECO on the routed database) | `runs/psr_lane_place.rst`, `runs/psr_top_place.rst`, `runs/psr_top_reset_copies.rst` |
-| Throughput one resolution per lane per cycle, 4.24 G/s | 4.0 resolutions per cycle over the workload's steady window, so 4.24 per ns | the same at both levels, on their revision B netlists | the `bench` and `gatesim` checks of each sign-off run |
+| Throughput one resolution per lane per cycle, 4.24 G/s | 4.0 resolutions per cycle over the workload's steady window, 4.24 per ns | the same at both levels, on their revision B netlists | the `bench` and `gatesim` checks of each sign-off run |
 | Request to result at most 12 cycles | 11 cycles, asserted on every result in every bench run | 11 cycles at both levels, no register added | as above |
-| About 110,000 placed cells, 24,000 per lane, 14,000 top | lane 22,042, top 9,407, 97,575 in all (`RANGE_ENTRIES` at its largest, 48; nothing added to reach the estimate) | lane 22,042, top 9,566, 97,734 in all | sign-off `size`, `scripts/check_vt_share.tcl` |
+| About 110,000 placed cells, 24,000 per lane, 14,000 top | lane 22,091, top 9,504, 97,868 in all, 11.0% under the estimate (`RANGE_ENTRIES` at its largest, 48; nothing added to reach the estimate) | lane 22,091, top 9,664, 98,028 in all | sign-off `size`, `scripts/check_vt_share.tcl` |
 | 52 SRAM macros | 12 per lane, 4 in the top | each in its revision A place at both levels | sign-off `macros`, `scripts/check_eco_limits.tcl` |
-| Clock insertion at most 595 ps, skew at most 100 ps | flat across 18,914 core_clk flops: insertion and skew 591.9 and 54.6 ps at SS, 448.6 and 40.3 ps at TT, 368.1 and 34.3 ps at FF | flat: 591.8 and 54.4 ps at SS, 448.6 and 40.3 ps at TT, 368.1 and 34.3 ps at FF | `scripts/check_flat_timing.sh` |
-| SLVT at most 32% of cells | lane 7.8%, top 4.8%, resolver 7.5% | lane 7.8%, top 4.9%, resolver 7.5% | `scripts/check_vt_share.tcl` |
+| Clock insertion at most 595 ps, skew at most 100 ps | flat across 18,910 core_clk flops: insertion and skew 545.8 and 84.2 ps at SS, 418.7 and 62.2 ps at TT, 348.4 and 50.3 ps at FF, with no Vt edit on a clock cell | flat: 545.8 and 84.2 ps at SS, 348.5 and 50.3 ps at FF | `scripts/check_flat_timing.sh` |
+| SLVT at most 32% of cells | lane 17.6%, top 5.4%, resolver 16.4% | lane 17.6%, top 5.4%, resolver 16.4% | `scripts/check_vt_share.tcl` |
 | Top strip about 6:1, lanes about 2:1, 52% start | top 943.8 x 155.0 um core, 6.09:1; lane 221.1 x 99.4 um, 2.23:1 | outlines unchanged | `scripts/check_floorplan.tcl`, `scripts/check_eco_limits.tcl` |
 | Die area at most 23,400 um² (lane), 151,100 um² (top) | lane 23,369 um², top 151,037 um² | unchanged | sign-off `goals` |
 | Channels between partitions at most 12 um | 10.04 um | 10.04 um | `scripts/check_floorplan.tcl` |
 | Edges: lookups north, results south, configuration west | all 569 top signal pins and 246 lane pins on their planned edges | pipes 2 and 3's results on the east edge; lane pins in their revision A places | `scripts/check_floorplan.tcl` |
-| Layers: lane M1 to M6, top M1 to M7, power M8 and M9 | routed within them, 0 overflow, 0 router violations, DRC and LVS pass | the same at both levels | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop at most 3% (2.2% top, 0.8% lane) | lane 0.21%, top 1.40% VDD and 1.44% VSS at its bumps; lane and top together 1.61% VDD and 1.63% VSS | top 1.44%; together 1.61% VDD and 1.63% VSS | sign-off `ir`, `scripts/check_ir_sum.tcl` |
-| Power (workload) | lane 78.7 mW, top with four lanes 336.3 mW | lane 78.7 mW, top with four lanes 336.5 mW | sign-off `power` |
-| Full scan, modes func and shift | every flop a scan flop, 4 chains per lane (1,096 and 1,097 flops), 19 at the top ports (683, 683 and 429 at the top); scan shift passes through all 19 chains of the routed top with the lanes flat | lane: 4 of 4 chains; top: 19 of 19 | `scripts/scan_shift/run.sh`, `scripts/check_floorplan.tcl` |
-| Late changes: at most 2% of instances added or moved; no clock cell, SRAM or outline touched | – | top 159 added + 10 moved = 169 of 9,415 instances (1.80%), no clock cell touched; lane 0 of 22,054, its database byte for byte revision A's | `scripts/check_eco_limits.tcl`, sign-off `frozen` and `goals` (top); `scripts/check_revb_unchanged.sh` (lane: sign-off `frozen` can't judge an unchanged database, a tool row in `tb/pending`) |
+| Layers: lane M1 to M6, top M1 to M7, power M8 and M9 | routed within them, 0 router violations, DRC and LVS pass | the same at both levels | sign-off `routing`, `drc`, `lvs` |
+| Static IR drop at most 3% (2.2% top, 0.8% lane) | lane 0.23%, top 1.44% at its bumps; lane and top together 1.64% VDD and 1.63% VSS | the same | sign-off `ir`, `scripts/check_ir_sum.tcl` |
+| Power (workload) | lane 78.78 mW, top with four lanes 336.70 mW | lane 78.78 mW, top with four lanes 336.89 mW | sign-off `power` |
+| Full scan, modes func and shift | every flop a scan flop, 4 lane chains, 19 at the top ports (681, 681 and 429 flops at the top); scan shift passes through all 19 chains of the routed top with the lanes flat | lane: 4 of 4 chains; top: 19 of 19 | `scripts/scan_shift/run.sh`, `scripts/check_floorplan.tcl` |
+| Late changes: at most 2% of instances added or moved; no clock cell, SRAM or outline touched | – | top 160 added + 17 moved = 177 of 9,512 instances (1.86%), no clock cell touched; lane 0 of 22,103 | `scripts/check_eco_limits.tcl`, sign-off `frozen` and `goals` |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
-commit a776d6b, in 21 min 13 s with an empty HOME, beside the lane's sign-off run and a flat timing check.
+commit 65057db, in 8 min 50 s with an empty HOME, beside the lane's build.
 
 ## Releases
 
 Release 1.0 from its release run (`runs/make_signoff.rst`, *Release 1.0*),
 release 1.1 from its working build at commit e8bd7e6 (*Release 1.1, the
-working build*), release 1.2 from the runs named in the last column, which
-are not sign-off runs. Hold buffers are counted by
-`scripts/probes/hold_targets.tcl` (a buffer named `hold*`); on scan inputs
-means that every pin it reaches is a scan input. A dash: not yet run.
+working build*), release 1.2 from the signed-off working build at commit
+4a18bd6 (`runs/translate_force.rst`), except the rows that name another run.
+Hold buffers are counted by `scripts/probes/hold_targets.tcl` (a buffer named
+`hold*`) on the final databases; on scan inputs means that every pin it
+reaches is a scan input. A dash: not measured.
 
-| Figure | Release 1.0 | Release 1.1 | Release 1.2 target | Release 1.2 so far |
+| Figure | Release 1.0 | Release 1.1 | Release 1.2 target | Release 1.2, commit 4a18bd6 |
 |---|---|---|---|---|
-| Placed cells, lane / top / resolver | 26,282 / 10,444 / 115,572 | 22,042 / 9,407 / 97,575 | lane at most 22,500 | lane 22,083 routed, first build (`runs/psr_lane_12.rst`) |
-| Hold buffers, lane / top on scan inputs | 3,888 / 847 | 585 / 88 | at most 650 / 100 | lane 582 rebuilt from its clock tree stage; top 100 of 824 in the trial with the new tree (`runs/psr_top_12.rst`) |
-| Cell area, lane / top | 3,960.3 / 1,501.8 um² | 3,670.8 / 1,433.2 um² | – | lane 3,663.7 um² |
-| Power at the workload, lane / top with four lanes | 78.48 / 335.63 mW | 78.70 / 336.28 mW | lane at most 78.55 mW | lane 78.78 mW, not met (the rebuilt lane's sign-off run, all checks but `record` passed; `runs/psr_lane_12.rst`) |
-| Setup at SS, lane / top / flat | +11.03 / +38.92 / +11.03 ps | +16.52 / +101.64 / +16.52 ps | – | lane +44.0 ps routed |
-| Hold at SS / FF, lane | +33.5 / +10.45 ps | +26.0 / +8.41 ps | – | +32.4 / +8.3 ps after the rebuilt lane's ECO round (setup +45.0 ps) |
-| Hold at FF, top / flat | +3.47 / +3.29 ps | +6.99 / +6.74 ps | – | +2.3 / +2.31 ps in the trial top |
-| Flat clock insertion and skew at SS | 557.4 and 54.8 ps | 591.9 and 54.6 ps (with an SLVT edit on lane 1's clock buffer) | at most 570 ps, no such edit; skew at most 100 ps | 548.4 and 88.4 ps, no Vt edit, in the trial top with the SLVT shared trunk (`scripts/check_flat_timing.sh`, `runs/psr_top_12.rst`) |
-| Range entry half-perimeter after global placement | 77.9 um | 113.6 um | at most 85 um | 84.2 um |
-| Range compare / read-back slack at global route, SS | – | +10.9 / +45.9 ps | at least +10.9 / more than +35 ps | +37.7 / +57.1 ps |
-| Lane signal wire, routed | 241,470 um | 278,244 um | at most 250,000 um | 240,516 um |
-| Lane detailed route, 8 threads | 1 h 41 min | 3 h 01 min | at most 1 h 30 min on a quiet machine | 1 h 29 min, 11 h 08 min CPU, beside a 6-thread top route (first build: 1 h 41 min with light load) |
-| Release run from an empty build | 3 h 32 min | 8 h 39 min in three parts | at most 6 h in one session | – |
+| Placed cells, lane / top / resolver | 26,282 / 10,444 / 115,572 | 22,042 / 9,407 / 97,575 | lane at most 22,500 | 22,091 / 9,504 / 97,868 |
+| Hold buffers, lane / top on scan inputs | 3,888 / 847 | 585 / 88 | at most 650 / 100 | 582 / 89 (of 855 at the top) |
+| Cell area, lane / top | 3,960.3 / 1,501.8 um² | 3,670.8 / 1,433.2 um² | – | 3,664.6 / 1,429.1 um² |
+| Power at the workload, lane / top with four lanes | 78.48 / 335.63 mW | 78.70 / 336.28 mW | lane at most 78.55 mW | 78.78 / 336.70 mW, lane target missed (`runs/psr_lane_12.rst`, *Power against the wire*) |
+| Setup at SS, lane / top / flat | +11.03 / +38.92 / +11.03 ps | +16.52 / +101.64 / +16.52 ps | – | +44.0 / +157.6 / +72.18 ps |
+| Hold at SS / FF, lane | +33.5 / +10.45 ps | +26.0 / +8.41 ps | – | +32.4 / +8.3 ps |
+| Hold at FF, top / flat | +3.47 / +3.29 ps | +6.99 / +6.74 ps | – | +6.7 / +6.45 ps |
+| Flat clock insertion and skew at SS | 557.4 and 54.8 ps | 591.9 and 54.6 ps (with an SLVT edit on lane 1's clock buffer) | at most 570 ps, no such edit; skew at most 100 ps | 545.8 and 84.2 ps, no Vt edit |
+| Range entry half-perimeter after global placement | 77.9 um | 113.6 um | at most 85 um | 84.2 um (`runs/psr_lane_12.rst`) |
+| Range compare / read-back slack at global route, SS | – | +10.9 / +45.9 ps | at least +10.9 / more than +35 ps | +37.7 / +57.1 ps (`runs/psr_lane_12.rst`) |
+| Lane signal wire, routed | 241,470 um | 278,244 um | at most 250,000 um | 240,590 um |
+| Lane detailed route, 8 threads | 1 h 41 min | 3 h 01 min | at most 1 h 30 min on a quiet machine | 1 h 37 min 55 s, 12 h 15 min CPU, in release 1.2's release run (`runs/make_signoff.rst`); 38 min 47 s, 4 h 42 min CPU, on the machine of commit 4a18bd6's build, whose times are not comparable |
+| Release run from an empty build | 3 h 32 min | 8 h 39 min in three parts | at most 6 h in one session | 5 h 48 min in one part, with psr_top failing one hold path (`runs/make_signoff.rst`, *Release 1.2, the release run*); none since the mends |
 
 ## Test command
 
@@ -161,13 +163,7 @@ function sign-off with mutants ran on it before any rebuild
 
 ## Open
 
-Each item of a check is also a row of `tb/pending`.
-- psr_lane_revb: signoff's `frozen` stops on a revision B database that
-  equals revision A's ("frozen.start is the final layout itself"), and
-  `goals` then has no count of added cells: two tool rows, for which
-  `scripts/check_revb_unchanged.sh` and `scripts/check_eco_limits.tcl` stand
-  in. psr_top_revb's `levels` reads the lane's open run and stays open with
-  it. Release 1.2's lane round is still to run.
+Each item of a check is also a row of `tb/pending`; it has none now.
 - `!pending` stuck at 1 in the lane's accept, and `entry_live` without its
   reset, survive the locked bench; each is proved unreachable
   (`tests/one_command.sby`, `tests/entry_live.sby`). The `entry_live` proof
@@ -176,6 +172,9 @@ Each item of a check is also a row of `tb/pending`.
 - The sign-off's port budget check holds revision B's functional ports to
   at least revision A's 377 ps, since the locked limits bind first; the
   472 ps stand in revision B's constraints, which every timing check reads.
+- Release 1.2: lane power 78.78 mW against its 78.55 mW target; no release
+  run from an empty build with one command since the translate stage's mend
+  and the top's ECO changes (the figures above come from a working build).
 - Release 1.1's top sign-off runs took 23 min longer in its release run
   than in its working build on the same databases, for no cause that we
   found.
