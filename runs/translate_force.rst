@@ -205,4 +205,9 @@ in revision A, +52.36 ps in revision B; flat hold at FF +6.45 ps in both.
      - 855, 89 of them on scan inputs alone
      - –
 
+The command ended with exit status 0 after 1 h 51 min 33 s of wall time
+(``/usr/bin/time``)::
+
+   make signoff: lane sign-off 0, top build 0 and 0, top sign-off 0 and 0, checks 0 and 0 (0 is a pass)
+
 The runs rewrote ``runs/signoff.csv`` (``--record``).
