@@ -41,7 +41,12 @@ help:
 	@echo "FLOW_VARIANT=NAME keeps a trial apart; any VAR=VALUE on the command line reaches ORFS and its stamps."
 
 # orfs LEVEL, TARGETS: ORFS on one level, from the checkout's root
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS always runs with one job slot. Under a parallel make (make -j2 ci) it
+# would run its rule for 1_2_yosys.v and 1_2_yosys.sdc, which are two targets
+# of one recipe, twice side by side: both Yosys runs wrote mem.json, and one
+# read it empty and stopped the landing checks. Each ORFS stage threads by
+# NUM_CORES.
+orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" $(2)
@@ -113,7 +118,7 @@ backend_lib = flow/lib/clock_% flow/lib/write_%
 # another ECO_OUTPUT
 eco_scripts = flow/eco/eco_round.tcl flow/eco/eco_procs.tcl flow/eco/eco_check.tcl flow/eco/eco_retry.tcl \
   flow/eco/eco_vt_swaps.tcl
-eco_round = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+eco_round = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(2) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=flow/eco/eco_round.tcl \

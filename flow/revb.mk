@@ -22,7 +22,7 @@ revb_settings_psr_lane :=
 revb_settings_psr_top := LANE_VIEWS=$(revb_lane_views) LANE_GDS=$(revb_lane_gds)
 
 # revb_orfs LEVEL, TARGETS: ORFS on the level's revb variant
-revb_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+revb_orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=revb \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" $(revb_settings_$(1)) $(2)

@@ -20,7 +20,7 @@ psr_top_lane_views := $(addprefix $(LANE_VIEWS)/psr_lane,.lef .v .sdc \
 # Lane insertion delay, measured on the lane's netlist and parasitics
 export LANE_LATENCY_FILE := $(BUILD)/psr_top/lane_latency/$(LANE_VARIANT).tcl
 $(LANE_LATENCY_FILE): $(psr_top_lane_views) flow/psr_top/lane_latency.tcl
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=flow/psr_lane/config.mk WORK_HOME=$(BUILD)/psr_top/lane_latency \
 	  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(LANE_VARIANT) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=flow/psr_top/lane_latency.tcl \
@@ -31,7 +31,7 @@ export LANE_VIEWS := $(BUILD)/psr_top/lane_views/$(LANE_VARIANT)
 psr_top_lane_views := $(LANE_VIEWS)/psr_lane.lef \
   $(foreach corner,slow typical fast,$(LANE_VIEWS)/psr_lane_$(corner).lib)
 
-lane_views = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+lane_views = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/psr_lane/config.mk WORK_HOME=$(BUILD)/psr_top/lane_views \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(LANE_VARIANT) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=flow/psr_top/lane_views.tcl \
