@@ -73,7 +73,7 @@ another run.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
-commit 65057db, in 8 min 50 s with an empty HOME, beside the lane's build.
+commit d6b5e24, in 10 min 51 s with an empty HOME (at 1f4f864 they failed once on a race in ORFS's synthesis rule under `make -j2`, mended at d6b5e24).
 
 ## Releases
 
