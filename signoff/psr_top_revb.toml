@@ -144,7 +144,7 @@ reason = "each side's release from reset, a level held for many cycles, into a t
 [[crossing]]
 scheme = "qualified"
 from = ["u_in_fifo.g_word*.word*", "u_out_fifo.g_word*.word*"]
-reason = "FIFO words, written a cycle before the write pointer moves past them and read only once the synchronized pointer shows them"
+reason = "FIFO words, loaded on the same write edge as the Gray write pointer and read only once that pointer has passed the reading clock's two synchronizer flops; the constraints bound the word's path to 943 ps, less than either clock's period"
 
 [[crossing]]
 scheme = "static"
