@@ -73,7 +73,7 @@ another run.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
-commit d6b5e24, in 10 min 51 s with an empty HOME (at 1f4f864 they failed once on a race in ORFS's synthesis rule under `make -j2`, mended at d6b5e24).
+commit 6d30c9f, in 10 min 34 s with an empty HOME.
 
 ## Releases
 
@@ -157,9 +157,11 @@ result from the committed files.
 
 The RTL was frozen at commit 585bf65 for release 1.0. Release 1.1 changed the
 lane's range read-back and the top's reset copies, and release 1.2 the range
-read-back's grouping; each change gives its reason in a run record, and the
-function sign-off with mutants ran on it before any rebuild
-(`runs/rtl_freeze.rst`, `runs/psr_lane_variants.rst`). Coverage runs in CI.
+read-back's grouping and the translate stage's forced neighbor-table access
+(in its 17th cycle, `runs/translate_force.rst`); each change gives its reason
+in a run record, and the function sign-off with mutants ran on it before any
+rebuild (`runs/rtl_freeze.rst`, `runs/psr_lane_variants.rst`). Coverage runs
+in CI.
 
 ## Open
 
