@@ -431,3 +431,13 @@ page.
      - 0 (router and sign-off drc)
      - 3,665 (lane), 1,429 (top)
      - ``translate_force.rst``
+   * - Release 1.2's release run from an empty ``build/`` with one command, commit 6d30c9f (3 h 30 min 15 s, exit 0)
+     - lane and top, both revisions
+     - sign-off (SIGNOFF PASS psr_lane, psr_lane_revb, psr_top, psr_top_revb; every own check passed)
+     - lane +44.0, top +157.6 (revision B +45.1)
+     - 0
+     - +6.7 (top, FF), flat +6.45 (FF)
+     - 0
+     - 0 (router and sign-off drc)
+     - 3,665 (lane), 1,429 (top)
+     - ``make_signoff.rst``, *Release 1.2, the release run after the translate stage's mend*

@@ -773,3 +773,135 @@ every check of its sign-off run but ``record``, which compared with release
    SIGNOFF FAIL psr_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
 Its flat timing check and revision B were not run.
+
+Release 1.2, the release run after the translate stage's mend
+-------------------------------------------------------------
+
+A clone of commit 6d30c9f (which differs from the working build's commit
+4a18bd6 in the ORFS job slots, the README and the top's sign-off reason for
+the FIFO words' crossing) with an empty ``build/`` (a link to an empty folder
+under ``/var/cache``) and the locked limits and bench beside it started at
+22:01:36, with an empty HOME and a cleared environment as in the landing
+checks::
+
+   /usr/bin/time -v make signoff NUM_CORES=8 SIGNOFF_OPTIONS=--record
+
+The landing checks ran on another clone beside it for the first 11 minutes
+(until 22:12, before the lane's global route); nothing else ran on the
+machine after that.
+
+Times
+~~~~~
+
+From the command's log and the files' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+   * - lane synthesis, floorplan, placement and clock tree (4_cts.odb at 22:11)
+     - 10 min
+   * - lane global route
+     - 3 min
+   * - lane detailed route, 8 threads (same iterations as before: 8,947
+       violations after the first)
+     - 44 min 25 s, 5 h 32 min CPU
+   * - lane fill, ECO round, final stage, views and revision B (22:58 to 23:12)
+     - 13 min
+   * - lane sign-off runs, beside the top's build: psr_lane, then
+       psr_lane_revb (ended 23:32 and 23:51)
+     - 39 min in all
+   * - top synthesis to global route (23:12 to 23:33)
+     - 21 min
+   * - top detailed route, 8 threads
+     - 26 min 47 s
+   * - top fill, two ECO rounds, final stage and views (to 00:04)
+     - 4 min
+   * - top revision B round and views (to 00:17)
+     - 13 min
+   * - top sign-off runs (ended 01:02 and 01:16; drc about 53 min of each)
+     - 59 min
+   * - own checks of both revisions
+     - 16 min
+
+The whole command ended at 01:31:51 with exit status 0 after 3 h 30 min 15 s
+of wall time and 22 h 9 min of CPU time (``/usr/bin/time``; peak resident
+memory 14.4 GB, in the lane's detailed route), in one part.
+
+The lane's detailed route took 44 min 25 s here against 38 min 47 s for the
+same database in the working build on this machine; we did not measure the
+cause of the difference.
+
+Results
+~~~~~~~
+
+::
+
+   SIGNOFF PASS psr_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS psr_lane_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS psr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS psr_top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+   make signoff: lane sign-off 0, top build 0 and 0, top sign-off 0 and 0, checks 0 and 0 (0 is a pass)
+
+Every own check passed in both revisions: flat timing (``FLAT TIMING PASS``
+in each mode and corner), scan shift (4 of 4 lane chains, 19 of 19 top
+chains), four-state, Vt share, IR sum, floorplan (four runs), ECO limits and
+the proofs (``one_command`` for each lane, ``entry_live``,
+``range_readback``).
+
+Every lane database, DEF and netlist equals the working build's byte for
+byte (``5_2_route.odb`` 451e4e977f9e, ``6_final.odb`` 7409f0d8258b,
+``6_final.def`` 87a87c7743fe, ``6_final.v`` ea917d8b5c31, as in release
+1.2's first release run). At the top, synthesis, floorplan, placement and
+the clock tree wrote the working build's databases (``4_cts.odb``
+d1bf5aca98cf); from the global route on, the ``.odb`` files differ in their
+bytes (``5_1_grt.odb`` 60f26a23a9b1 here, b957ea7841c8 there), while the
+global route's log is the same but for times, and the final DEF and netlist
+of both revisions equal the working build's (revision A ``6_final.def``
+f5942888b78e, ``6_final.v`` 2e07ebe47473; revision B ``6_final.def``
+34094cd95915, ``6_final.v`` 2411fb9d6aab). We did not read which records of
+the databases differ.
+
+The figures therefore equal the working build's at commit 4a18bd6
+(``runs/translate_force.rst``), and ``--record`` rewrote
+``runs/signoff.csv`` with no change. From this run's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - setup at SS, lane / top / flat
+     - +44.0 / +157.6 / +72.18 ps
+     - +44.0 / +45.1 / +52.36 ps
+   * - hold at FF, lane / top / flat
+     - +8.3 / +6.7 / +6.45 ps
+     - +8.3 / +6.7 / +6.45 ps
+   * - flat clock insertion and skew at SS
+     - 545.8 and 84.2 ps
+     - 545.8 and 84.2 ps
+   * - cells, lane / top / resolver
+     - 22,091 / 9,504 / 97,868 (-11.0%)
+     - 22,091 / 9,664 / 98,028 (-10.9%)
+   * - resolver SLVT
+     - 16.4%
+     - 16.4%
+   * - power, lane / top with four lanes
+     - 78.78 / 336.70 mW
+     - 78.78 / 336.89 mW
+   * - IR sum, VDD / VSS
+     - 1.64% / 1.63%
+     - as revision A
+   * - ECO, added + moved
+     - –
+     - top 160 + 17 of 9,512 instances (1.86%), lane 0 of 22,103
+
+``scripts/probes/hold_targets.tcl`` on this run's final databases counts
+582 hold buffers in the lane and 855 at the top, 89 of them on scan inputs
+alone, as in the working build.
+
+Release 1.2 is signed off by this run, except its lane power target (78.78
+mW against 78.55 mW, ``runs/psr_lane_12.rst``, *Power against the wire*),
+which stays missed.

@@ -14,39 +14,42 @@ edge, 472 ps port budgets).
 
 ![Routed top, revision A, working build at commit 4a18bd6](runs/psr_top_routed.png)
 
-The routed top of the working build at commit 4a18bd6, with the four lanes in
-a row over the band that holds the neighbor SRAMs, the translate stages and
-the configuration unit. The routed lane of the same build is
+The routed top of the working build at commit 4a18bd6 (the release run at
+commit 6d30c9f wrote the same DEF), with the four lanes in a row over the
+band that holds the neighbor SRAMs, the translate stages and the
+configuration unit. The routed lane of the same build is
 `runs/psr_lane_routed.png`; other pictures are listed in `runs/README.rst`.
 
 ## Status
 
-- **Signed off at both levels of both revisions in the working build at
-  commit 4a18bd6**: SIGNOFF PASS psr_lane, psr_lane_revb, psr_top and
-  psr_top_revb, and every own check of both revisions passes (scan shift,
-  four-state, Vt share, flat timing, IR sum, floorplan, ECO limits, proofs),
-  from `make signoff NUM_CORES=8 SIGNOFF_OPTIONS=--record` with the lane
-  already built by `make psr_lane-views` from an empty `build/`
-  (`runs/translate_force.rst`, *Layout and sign-off*). This build holds the
-  translate stage's mend, by which a waiting neighbor-table access is forced
-  in its 17th cycle, and release 1.2's range table. It is a working build, not
-  a release run from an empty build with one command.
+- **Release 1.2 is signed off at both levels of both revisions in its
+  release run at commit 6d30c9f**: one command,
+  `make signoff NUM_CORES=8 SIGNOFF_OPTIONS=--record`, from an empty `build/`
+  with an empty HOME, ended with exit status 0 after 3 h 30 min 15 s:
+  SIGNOFF PASS psr_lane, psr_lane_revb, psr_top and psr_top_revb, and every
+  own check of both revisions passes (scan shift, four-state, Vt share, flat
+  timing, IR sum, floorplan, ECO limits, proofs) (`runs/make_signoff.rst`,
+  *Release 1.2, the release run after the translate stage's mend*). It holds
+  the translate stage's mend, by which a waiting neighbor-table access is
+  forced in its 17th cycle, and release 1.2's range table. Its final DEFs and
+  netlists equal those of the working build at commit 4a18bd6
+  (`runs/translate_force.rst`), and so do its figures.
 - Release 1.2's own targets: lane power 78.78 mW against 78.55 mW is missed
   (`runs/psr_lane_12.rst`, *Power against the wire*). The lane's detailed
-  route took 38 min 47 s at 8 threads (4 h 42 min CPU) on this machine,
-  against 1 h 37 min 55 s (12 h 15 min CPU) in release 1.2's release run on
-  the machine before; the two machines' times are not comparable. No release
-  run from an empty build was made on this machine.
+  route took 44 min 25 s at 8 threads (5 h 32 min CPU) in the release run on
+  this machine, against 1 h 37 min 55 s (12 h 15 min CPU) in release 1.2's
+  first release run on the machine before; the two machines' times are not
+  comparable.
 - Release 1.1 is signed off in its release run (`runs/releases.rst`, *Release
   1.1*); release 1.0 at both levels of both revisions (tag v1.0, commit
   34af889).
 
 ## Targets and measured results
 
-The specification's targets with the figures of the working build at commit
-4a18bd6 (`runs/translate_force.rst`), from the four sign-off runs of its
-`make signoff` and the own checks that it runs, unless the row names
-another run.
+The specification's targets with the figures of release 1.2's release run
+at commit 6d30c9f (`runs/make_signoff.rst`), from its four sign-off runs and
+the own checks that it runs, unless the row names another run; the working
+build at commit 4a18bd6 gave the same figures.
 
 | Target (statement of work) | Revision A | Revision B | Run |
 |---|---|---|---|
@@ -79,13 +82,14 @@ commit 6d30c9f, in 10 min 34 s with an empty HOME.
 
 Release 1.0 from its release run (`runs/make_signoff.rst`, *Release 1.0*),
 release 1.1 from its working build at commit e8bd7e6 (*Release 1.1, the
-working build*), release 1.2 from the signed-off working build at commit
-4a18bd6 (`runs/translate_force.rst`), except the rows that name another run.
+working build*), release 1.2 from its release run at commit 6d30c9f, whose
+figures equal those of the working build at commit 4a18bd6
+(`runs/translate_force.rst`), except the rows that name another run.
 Hold buffers are counted by `scripts/probes/hold_targets.tcl` (a buffer named
 `hold*`) on the final databases; on scan inputs means that every pin it
 reaches is a scan input. A dash: not measured.
 
-| Figure | Release 1.0 | Release 1.1 | Release 1.2 target | Release 1.2, commit 4a18bd6 |
+| Figure | Release 1.0 | Release 1.1 | Release 1.2 target | Release 1.2, commit 6d30c9f |
 |---|---|---|---|---|
 | Placed cells, lane / top / resolver | 26,282 / 10,444 / 115,572 | 22,042 / 9,407 / 97,575 | lane at most 22,500 | 22,091 / 9,504 / 97,868 |
 | Hold buffers, lane / top on scan inputs | 3,888 / 847 | 585 / 88 | at most 650 / 100 | 582 / 89 (of 855 at the top) |
@@ -98,8 +102,8 @@ reaches is a scan input. A dash: not measured.
 | Range entry half-perimeter after global placement | 77.9 um | 113.6 um | at most 85 um | 84.2 um (`runs/psr_lane_12.rst`) |
 | Range compare / read-back slack at global route, SS | – | +10.9 / +45.9 ps | at least +10.9 / more than +35 ps | +37.7 / +57.1 ps (`runs/psr_lane_12.rst`) |
 | Lane signal wire, routed | 241,470 um | 278,244 um | at most 250,000 um | 240,590 um |
-| Lane detailed route, 8 threads | 1 h 41 min | 3 h 01 min | at most 1 h 30 min on a quiet machine | 1 h 37 min 55 s, 12 h 15 min CPU, in release 1.2's release run (`runs/make_signoff.rst`); 38 min 47 s, 4 h 42 min CPU, on the machine of commit 4a18bd6's build, whose times are not comparable |
-| Release run from an empty build | 3 h 32 min | 8 h 39 min in three parts | at most 6 h in one session | 5 h 48 min in one part, with psr_top failing one hold path (`runs/make_signoff.rst`, *Release 1.2, the release run*); none since the mends |
+| Lane detailed route, 8 threads | 1 h 41 min | 3 h 01 min | at most 1 h 30 min on a quiet machine | 44 min 25 s, 5 h 32 min CPU, in the release run at commit 6d30c9f on this machine; 1 h 37 min 55 s, 12 h 15 min CPU, in the first release run on the machine before, whose times are not comparable (`runs/make_signoff.rst`) |
+| Release run from an empty build | 3 h 32 min | 8 h 39 min in three parts | at most 6 h in one session | 3 h 30 min 15 s in one part, every check passing (`runs/make_signoff.rst`, *Release 1.2, the release run after the translate stage's mend*); the first, on the machine before, 5 h 48 min with psr_top failing one hold path |
 
 ## Test command
 
@@ -174,9 +178,7 @@ Each item of a check is also a row of `tb/pending`; it has none now.
 - The sign-off's port budget check holds revision B's functional ports to
   at least revision A's 377 ps, since the locked limits bind first; the
   472 ps stand in revision B's constraints, which every timing check reads.
-- Release 1.2: lane power 78.78 mW against its 78.55 mW target; no release
-  run from an empty build with one command since the translate stage's mend
-  and the top's ECO changes (the figures above come from a working build).
+- Release 1.2: lane power 78.78 mW against its 78.55 mW target.
 - Release 1.1's top sign-off runs took 23 min longer in its release run
   than in its working build on the same databases, for no cause that we
   found.
