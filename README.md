@@ -76,7 +76,7 @@ build at commit 4a18bd6 gave the same figures.
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 Each figure names the run that made it, and each run record names its
 commit. The landing checks (`.ci/run`) last passed on a clean checkout at
-commit 6d30c9f, in 10 min 34 s with an empty HOME.
+commit fbcbd9a, in 11 min 53 s with an empty HOME.
 
 ## Releases
 
